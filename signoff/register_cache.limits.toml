@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 instances
+cells = 230000                 # twice the corrected plan of about 115,000 synthesized cells at 24 entries
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -106,3 +106,8 @@ max = 4.0
 [[goal]]
 figure = "bench_max_miss_latency_cycles"
 max = 7.0
+
+# Outline fixed at RTL freeze: 48% start utilization, 1.4:1, long edges west and east
+[[goal]]
+figure = "die_area_um2"
+max = 40498.0                  # die 170.640 x 237.330 um, core 166.320 x 233.010 um
