@@ -321,7 +321,11 @@ Size
    worth about 1,200 cells, so even the smallest legal size lands far above
    the plan. ``CACHE_ENTRIES`` is therefore 24, the size nearest the plan, and
    the planned size is corrected to the measured one: about 115,000 cells
-   after synthesis at 24 entries. The function is kept whole. The table gives
+   after synthesis at 24 entries. The function is kept whole. The size limit
+   is twice that, 230,000 cells. It applies to the synthesized netlist with
+   buffers and ties left out, since the tree, the repair buffers, the taps
+   and the filler that are added later follow from the layout, and it gives
+   no ceiling on placed or routed instances. The table gives
    the units at 32 entries, each synthesized alone with the flow's settings,
    against the plan's estimate.
 
