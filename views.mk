@@ -21,9 +21,9 @@ views_memory = @awk -F': ' '/Elapsed/ { time = $$2 } /Maximum resident/ { \
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v _physical.v .lef _pins.txt \
 	$(VIEWS_MODES:%=_%.sdc) $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef))
 
-.PHONY: views views-eco views-check views-fault
+.PHONY: views views-eco views-check views-fault views-correlate
 
-views: $(VIEWS_DIR)/check.rpt
+views: $(VIEWS_DIR)/check.rpt views-correlate
 
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_DB=$(VIEWS_ECO_DB)
@@ -66,3 +66,11 @@ views-check:
 # The check must reject views with a fault in each
 views-fault: $(VIEWS_DIR)/check.rpt
 	scripts/views_fault.sh $(VIEWS_DIR) $(VIEWS_GDS)
+
+# Timing model against flat timing at each corner, on a sample of the ports
+views-correlate: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/correlation_%.rpt)
+
+$(VIEWS_DIR)/correlation_%.rpt: $(VIEWS_DIR)/check.rpt scripts/views_correlate.tcl
+	VIEWS_CORNER=$* VIEWS_SIDE=flat $(call views_session,correlate_flat_$*) scripts/views_correlate.tcl
+	$(call views_memory,correlate_flat_$*)
+	VIEWS_CORNER=$* VIEWS_SIDE=model $(call views_session,correlate_model_$*) scripts/views_correlate.tcl
