@@ -10,7 +10,7 @@ set design register_cache
 # register pin to refer to. Exceptions and derates on inner objects stay on
 # the flat side only.
 proc read_port_constraints {side} {
-  global views design
+  global views design corner
   set source [open $views/${design}_func.sdc]
   set text [read $source]
   close $source
@@ -25,10 +25,10 @@ proc read_port_constraints {side} {
     }
     lappend commands $line
   }
-  set file [open $views/logs/correlate_$side.sdc w]
+  set file [open $views/logs/correlate_${side}_$corner.sdc w]
   puts $file [join $commands "\n"]
   close $file
-  read_sdc $views/logs/correlate_$side.sdc
+  read_sdc $views/logs/correlate_${side}_$corner.sdc
 }
 
 # Every ninth data port, by name
@@ -92,13 +92,13 @@ if {$side eq "flat"} {
   foreach name $ports {
     lappend connections ".$name\($name\)"
   }
-  set wrapper [open $views/logs/correlate_top.v w]
+  set wrapper [open $views/logs/correlate_top_$corner.v w]
   puts $wrapper "module correlate_top ([join $ports {, }]);"
   puts $wrapper [join $declarations "\n"]
   puts $wrapper "  $design u_block ([join $connections {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
-  read_verilog $views/logs/correlate_top.v
+  read_verilog $views/logs/correlate_top_$corner.v
   link_design correlate_top
   read_port_constraints model
 }
