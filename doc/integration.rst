@@ -4,9 +4,131 @@ Register cache: integration notes
 
 The block is placed once per core, between the issue queue on its west side
 and the execution units on its east side, with the fabric and test ports on
-its south edge. It is delivered as a hard macro: GDS, LEF with the pin order,
-Liberty timing views at the slow, typical and fast corners, the final netlist
-and the SPEF.
+its south edge. It is delivered as a hard macro, with the views below.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the closed database,
+``build/register_cache/final.odb``, into the folder ``views`` beside it.
+``make views VIEWS_DB=PATH`` does the same for any other finished database,
+and ``make views-eco`` for the ECO database in ``build/register_cache_eco``.
+The database and the GDS beside it (``VIEWS_GDS``, by default ``final.gds``)
+are taken as they are, so no flow stage runs again. The views are never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``register_cache.gds``
+     - the finishing stage's GDS, copied; the eight SRAMs are empty cells
+       named ``fakeregfile_64x64``, which the parent's stream fills
+   * - netlist
+     - ``register_cache.v``
+     - the final database without taps, filler and supplies, for timing and
+       simulation
+   * - physical netlist
+     - ``register_cache_physical.v``
+     - every cell, with the VDD and VSS connections, for LVS
+   * - abstract
+     - ``register_cache.lef``
+     - outline, pins, and the obstructions of every layer as drawn
+   * - pin order
+     - ``register_cache_pins.txt``
+     - edge, layer and centre of each pin, in order along each edge
+   * - constraints
+     - ``register_cache_func.sdc``, ``register_cache_shift.sdc``
+     - the two sign-off modes, written by the timer
+   * - timing model
+     - ``register_cache_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the func mode at each corner
+   * - parasitics
+     - ``register_cache_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted from the final database
+   * - records
+     - ``check.rpt``, ``correlation_SS.rpt`` and so on
+     - the views check and the timing model against flat timing
+
+The corners are those of sign-off: SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C. The kit's extraction rules hold one process
+corner, so the three SPEF files carry the same values under each corner's
+name.
+
+The constraints are written by the timer from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` rather than copied. The sources are Tcl programs
+that load a helper of the sign-off tool from this machine and choose, from
+the layout, the register that each port delay refers to, so the outcome
+depends on the database and an ECO can change it. The written files are plain
+SDC with those registers named, which any timer reads with the netlist. The
+sources stay the reference for what each constraint means (*Register cache:
+interface* and the comments in the sources).
+
+Each view is checked against the database before ``make views`` ends. The
+netlists must hold the database's cells, master by master, with and without
+the physical cells, and its ports. The abstract must have every pin with its
+direction and use, the outline, and obstructions on M1 to M7. The pin order
+must follow the floorplan's order and layers, and every SPEF must hold every
+routed net and every port. Each SDC must carry the clocks of the sign-off
+limits and its mode's case analysis. Each Liberty must have the block's ports,
+the two clocks, an arc from a clock at every output and a check at every
+input that a register reads, and the outline as its area. Its delays must
+differ from the other corners' and fall from SS to TT to FF. OpenROAD must
+read the abstract and the three Liberty files back. ``make views-fault`` feeds
+the check a copy with one fault in each view, and passes only if every fault
+is rejected.
+
+On run 7's final database (flow of commit 3e50582), the views flow of
+commit 2856935 passed that check and the fault test. With ``-j3``, ``make
+views`` took 10.5 minutes, of which three were the correlation below. The
+largest session, at 2.9 GB, wrote the func constraints, which time the block
+at all three corners. Each corner's session, which extracts the block and
+writes its timing model, took under five minutes and 2.6 GB.
+
+Pin order
+=========
+
+Every signal pin is 0.4 um deep at the die edge. Within each group below the
+pins alternate between the two layers, starting on the lower one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+     - order
+   * - west
+     - M4, M6
+     - 113
+     - from the south: ``iq_stall``, then the six issue slots over the middle
+       third (slot 0 first, each with its nine tag bits, valid, hit and
+       miss), then the four free lanes (nine tag bits and valid each)
+   * - east
+     - M4, M6
+     - 686
+     - from the south, over the whole edge, bit by bit: the four writeback
+       data bits and then the six operand bits of each bit, with the
+       writeback valids and tags and the operand valids spread evenly among
+       the bit groups
+   * - south
+     - M5, M7
+     - 124
+     - from the west, over the west half: the 16 pairs of ``scan_in`` and
+       ``scan_out``, ``scan_en``, ``test_mode``, the AHB-Lite port,
+       ``hresetn``, ``hclk``, ``rst_n`` and ``clk``
+
+``register_cache_pins.txt`` is written from the database, one pin a line, in
+that order. For example, the west edge begins::
+
+    west M4 0.200 78.156 iq_stall
+    west M4 0.200 80.316 iq_src_tag[0]
+    west M6 0.200 81.424 iq_src_tag[1]
+
+The supply straps follow under the edge name ``supply``.
 
 Clocks and resets
 =================
@@ -31,6 +153,29 @@ Clocks and resets
      - low in functional use; high shifts the 16 chains
 
 Both resets must be applied at power-up. Either may be applied alone later.
+
+The timing model gives each clock's insertion from its port to the
+registers, early and late, in ps (run 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 224 to 384
+     - 175 to 304
+     - 148 to 262
+   * - ``hclk``
+     - 107 to 128
+     - 81 to 95
+     - 65 to 77
+
+The parent's tree balances against these. The resets have setup arcs only,
+because the block bounds each to one period of its clock and checks no hold
+on it.
 
 Port timing
 ===========
@@ -63,6 +208,79 @@ registers. The Liberty view gives the exact arcs.
      - 50%
      - BUFx2, 5 fF
 
+Timing model
+============
+
+The parent reads the corner's Liberty with the abstract, and times the block
+with its own clocks propagated into the ``clk`` and ``hclk`` pins. Each model
+was written in a session with only its corner loaded, since with several
+corners loaded the fast view takes the slow clock-to-output. It was written
+from the func constraints without their input drivers, because the writer
+would count the clock port's driver into every arc, and the parent's own
+drivers and loads count as usual.
+
+The writer sets the block's derates aside while it builds the model. So the
+parent applies its own derate (0.95 early and 1.05 late, as in the block) to
+the block's instance too. With that, the model's setup at the outputs agrees
+with flat timing within 3.3 ps.
+
+The model leaves out the following:
+
+* Scan shift and test. It is the func mode, with ``scan_en`` and
+  ``test_mode`` held low, so those two pins have no arcs. Shift is timed flat
+  with ``register_cache_shift.sdc``.
+* The early clock-to-output. Each output has one clock-to-output, the late
+  one, which then serves hold too. Hold at the parent's registers fed by the
+  block's outputs must be timed flat.
+* The derates inside the input checks. The setup and hold values at the
+  inputs are computed without them, and they are scalars taken at an ideal
+  input transition.
+* The 32 AHB-Lite inputs that no register reads (``haddr[1:0]``,
+  ``htrans[0]``, ``hwdata[31:10]`` and ``hwdata[8:2]``). They have no arcs.
+* The supplies. ``VDD`` and ``VSS`` are plain inputs without arcs, and stay
+  unconnected in the parent's timing netlist.
+
+``make views-correlate``, which ``make views`` runs, measures the second and
+third items. It times every ninth port (47 inputs, 53 outputs) flat, with the
+netlist and the corner's SPEF, and through the model with the abstract. Both
+sides take the written func constraints with the port delays counted from the
+clock port, and the model side applies the parent's derate as above. The
+table gives by how much the model's slack exceeds the flat slack, in ps,
+from the smallest to the largest over the ports (run 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - SS
+     - 10.7 to 29.9
+     - 10.4 to 29.5
+     - 0.3 to 3.2
+     - 19.2 to 373.0
+   * - TT
+     - 7.7 to 21.9
+     - 7.7 to 22.5
+     - 0.2 to 2.9
+     - 12.8 to 250.5
+   * - FF
+     - 5.9 to 17.5
+     - 6.1 to 18.1
+     - 0.2 to 3.3
+     - 9.7 to 191.7
+
+The model is optimistic throughout. The largest input figures are at
+``wb_data``, and the largest hold figure is at ``hrdata[29]``, whose earliest
+path is far shorter than its latest. So we ask the parent to keep 30 ps of
+margin at SS (23 ps at TT, 19 ps at FF) on setup and hold into the block's
+inputs, or to time that boundary flat, and to judge hold from the block's
+outputs only flat. Flat timing of the block takes the netlist, the corner's
+SPEF and ``register_cache_func.sdc``, and needed about three minutes and
+2.6 GB for each corner.
+
 Contracts with the neighbours
 =============================
 
@@ -77,7 +295,20 @@ and ``rn_free_valid`` must stay low while the core is in reset.
 Power
 =====
 
-The supply pins are on M9, as straps across the whole block. Signals use M1
-to M7 only, so the parent may route over the block on M8 and M9 with its own
-grid. The SRAMs draw 1.5 mW each at 875 MHz, which the block's drop analysis
-includes.
+The supplies enter on M9. ``VDD`` and ``VSS`` each have eight pin straps,
+1.6 um wide, running north to south from y = 2.151 um to y = 235.179 um. The
+first ``VSS`` strap is centred at x = 4.160 um, each ``VDD`` strap lies
+3.2 um east of a ``VSS`` strap, and the pairs repeat every 21.6 um. The
+parent drops its grid's vias onto these straps.
+
+Under them, the block's own grid has eleven strap pairs on M8, running east
+to west every 21.6 um. The abstract marks them as M8 obstructions, and the
+M9 straps as M9 obstructions, so the parent's own wiring over the block runs
+between them. Signals use M1 to M7 only.
+
+The whole sign-off run of run 7 (flow of commit 3e50582) reads 93.3 mW at TT
+in the func mode over the bench's workload run. Of that, 8.3 mW is in the
+clock network and 1.37 mW is leakage. In that run the SRAM's own view gives
+each bank 4.8 mW, while the drop analysis counts 1.5 mW for each SRAM, the figure in
+the sign-off limits. That analysis measured a static drop of 4.37% on VDD
+at bank 2, against a limit of 3%.
