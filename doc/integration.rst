@@ -60,7 +60,7 @@ name.
 
 The constraints are written by the timer from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` rather than copied. The sources are Tcl programs
-that load a helper of the sign-off tool from this machine and choose, from
+that load a script of the sign-off tool from this machine and choose, from
 the layout, the register that each port delay refers to, so the outcome
 depends on the database and an ECO can change it. The written files are plain
 SDC with those registers named, which any timer reads with the netlist. The
