@@ -2542,6 +2542,30 @@ module register_cache_tb;
       case_passed("reset_gates_closed", errors);
     endtask
 
+    // first_inserts: writebacks on all four buses from the first cycle in
+    // which iq_stall is low after a core reset, until the cache evicts, and
+    // every value read back
+    task automatic case_first_inserts();
+      int errors = error_count;
+      int written [$];
+      int tag;
+      longint first;
+      traffic_off();
+      core_reset(16, 0);
+      first = reset_rise_cycle + 1 + reset_delay;
+      for (int i = 0; i < 10; i++)
+        for (int bus = 0; bus < BUSES; bus++) begin
+          tag = 64 + 4 * i + bus;
+          take_tag(tag, first + i);
+          tag_hold[tag] = 1'b1;
+          plan_writeback(first + i, bus, 9'(tag), unique_data(9'(tag)), 1'b0);
+          written.push_back(tag);
+        end
+      wait_cycles(int'(first - current) + 12);
+      read_back(written);
+      case_passed("first_inserts", errors);
+    endtask
+
     // core_reset_alone: rst_n alone in mid-traffic, at its minimum length
     // and once longer, with reads and writes over AHB while the fabric sees
     // the core in reset; a source goes in the first cycle in which iq_stall is low
@@ -2715,23 +2739,27 @@ module register_cache_tb;
     endtask
 
     // Register map over AHB
+    // A word transfer queued behind the others, without waiting for it
+    function automatic int ahb_queue_word(bit write, logic [11:0] address, logic [31:0] wdata);
+      transfer_t transfer;
+      transfer.id = ahb_next_id % AHB_IDS;
+      ahb_next_id++;
+      transfer.ours = 1'b1;
+      transfer.write = write;
+      transfer.address = address;
+      transfer.size = 3'b010;
+      transfer.wdata = wdata;
+      transfer.wait_states = 0;
+      transfer.trans = 2'b10;
+      ahb_done[transfer.id] = 1'b0;
+      ahb_queue.push_back(transfer);
+      return transfer.id;
+    endfunction
+
     task automatic ahb_pipelined(logic [11:0] addresses [$], output logic [31:0] values [$]);
       int ids [$];
-      transfer_t transfer;
-      foreach (addresses[i]) begin
-        transfer.id = ahb_next_id % AHB_IDS;
-        ahb_next_id++;
-        transfer.ours = 1'b1;
-        transfer.write = 1'b0;
-        transfer.address = addresses[i];
-        transfer.size = 3'b010;
-        transfer.wdata = 32'd0;
-        transfer.wait_states = 0;
-        transfer.trans = 2'b10;
-        ahb_done[transfer.id] = 1'b0;
-        ahb_queue.push_back(transfer);
-        ids.push_back(transfer.id);
-      end
+      foreach (addresses[i])
+        ids.push_back(ahb_queue_word(1'b0, addresses[i], 32'd0));
       values = {};
       foreach (ids[i]) begin
         while (!ahb_done[ids[i]])
@@ -2845,24 +2873,11 @@ module register_cache_tb;
     endtask
 
     task automatic back_to_back_control();
-      transfer_t transfer;
       int ids [2];
       logic [31:0] value;
       logic [31:0] written [2] = '{32'h0000_0201, 32'h0000_0103};
-      for (int i = 0; i < 2; i++) begin
-        transfer.id = ahb_next_id % AHB_IDS;
-        ahb_next_id++;
-        transfer.ours = 1'b1;
-        transfer.write = 1'b1;
-        transfer.address = CONTROL_ADDRESS;
-        transfer.size = 3'b010;
-        transfer.wdata = written[i];
-        transfer.wait_states = 0;
-        transfer.trans = 2'b10;
-        ahb_done[transfer.id] = 1'b0;
-        ids[i] = transfer.id;
-        ahb_queue.push_back(transfer);
-      end
+      for (int i = 0; i < 2; i++)
+        ids[i] = ahb_queue_word(1'b1, CONTROL_ADDRESS, written[i]);
       while (!ahb_done[ids[0]])
         wait_bus();
       plan_mode_apply(ahb_end_time[ids[0]]);
@@ -2876,6 +2891,48 @@ module register_cache_tb;
         wait_cycles(1);
       ahb_read(CONTROL_ADDRESS, value);
       expect_true(value == control_value, $sformatf("CONTROL reads 0x%h after two writes", value));
+    endtask
+
+    // register_sequences: a CONTROL write of each of four values, followed
+    // at once by reads of every register, where each fabric register follows
+    // a read that waits for the core
+    task automatic case_register_sequences();
+      int errors = error_count;
+      int write_id;
+      int ids [$];
+      logic [31:0] expected;
+      logic [31:0] written [4] = '{32'h0000_0201, 32'h0000_0102, 32'h0000_0300, 32'h0000_0103};
+      logic [11:0] order [16] = '{COUNTER_ADDRESS, COMMAND_ADDRESS, STATUS_ADDRESS, ID_ADDRESS,
+                                  COUNTER_ADDRESS + 12'd4, CONTROL_ADDRESS, COUNTER_ADDRESS + 12'd8, COMMAND_ADDRESS,
+                                  STATUS_ADDRESS, CONTROL_ADDRESS, COUNTER_ADDRESS + 12'd12, ID_ADDRESS,
+                                  COUNTER_ADDRESS + 12'd16, COMMAND_ADDRESS, LAST_ADDRESS, STATUS_ADDRESS};
+      profile_default();
+      traffic_on();
+      wait_cycles(150);
+      quiesce(16);
+      foreach (written[i]) begin
+        ids = {};
+        write_id = ahb_queue_word(1'b1, CONTROL_ADDRESS, written[i]);
+        foreach (order[k])
+          ids.push_back(ahb_queue_word(1'b0, order[(k + 5 * i) % 16], 32'd0));
+        while (!ahb_done[write_id])
+          wait_bus();
+        expect_waits(write_id, 0, 0, "CONTROL write before the reads");
+        control_value = control_expected(written[i]);
+        plan_mode_apply(ahb_end_time[write_id]);
+        foreach (ids[k]) begin
+          while (!ahb_done[ids[k]])
+            wait_bus();
+          expected = register_expected(order[(k + 5 * i) % 16]);
+          expect_true(!ahb_error[ids[k]] && !ahb_aborted[ids[k]] && ahb_rdata[ids[k]] === expected,
+                      $sformatf("register_sequences: read %0d of 0x%h after CONTROL 0x%h gave 0x%h, expected 0x%h",
+                                k, order[(k + 5 * i) % 16], written[i], ahb_rdata[ids[k]], expected));
+        end
+        while (current <= last_apply_cycle)
+          wait_cycles(1);
+        counting = control_value[0];
+      end
+      case_passed("register_sequences", errors);
     endtask
 
     // Counters: enable, clear, sticky bits, against the model
@@ -3517,6 +3574,7 @@ module register_cache_tb;
 
     task automatic run_resets();
       case_reset_gates_closed();
+      case_first_inserts();
       for (int round = 0; round < 3; round++)
         case_core_reset_alone(round);
       for (int round = 0; round < 2; round++)
@@ -3530,6 +3588,7 @@ module register_cache_tb;
       start_up();
       background_traffic = 1'b1;
       case_registers();
+      case_register_sequences();
       case_counters();
       case_counter_snapshot();
       case_mode_changes();
