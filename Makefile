@@ -214,8 +214,11 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	@echo "check-floorplan-fault: the faulty copy was rejected"
 
 # Landing checks
+# CI_JOBS is the number of jobs that the sign-off command runs at once.
+CI_JOBS ?= 4
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants
 
 # Unit tests of every module and of the reference model
 unit:
@@ -226,16 +229,18 @@ unit:
 	tests/unit/run_model.sh
 
 ci-early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb
+	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --early $(BUILD)/placed.odb
 
 clean:
 	rm -rf $(BUILD)
 
-# Four-state reset check: the RTL always, the synthesized netlist when it exists
+# Four-state reset check: the RTL always, the synthesized netlist when it
+# exists. An empty XCHECK_NETLIST leaves the netlist out.
 .PHONY: xcheck scan-check unit
+XCHECK_NETLIST ?= $(BUILD)/synth.v
 
 xcheck:
-	tests/xcheck/run.sh $(BUILD)/synth.v
+	tests/xcheck/run.sh "$(XCHECK_NETLIST)"
 
 # The reset check must reject RTL in which one control output lost its reset
 .PHONY: xcheck-fault scan-check-fault
