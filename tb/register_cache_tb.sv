@@ -2738,7 +2738,6 @@ module register_cache_tb;
       expect_true(value == register_expected(ID_ADDRESS), $sformatf("%s: ID reads 0x%h", where, value));
     endtask
 
-    // Register map over AHB
     // A word transfer queued behind the others, without waiting for it
     function automatic int ahb_queue_word(bit write, logic [11:0] address, logic [31:0] wdata);
       transfer_t transfer;
@@ -2756,6 +2755,7 @@ module register_cache_tb;
       return transfer.id;
     endfunction
 
+    // Register map over AHB
     task automatic ahb_pipelined(logic [11:0] addresses [$], output logic [31:0] values [$]);
       int ids [$];
       foreach (addresses[i])
@@ -2893,9 +2893,9 @@ module register_cache_tb;
       expect_true(value == control_value, $sformatf("CONTROL reads 0x%h after two writes", value));
     endtask
 
-    // register_sequences: a CONTROL write of each of four values, followed
-    // at once by reads of every register, where each fabric register follows
-    // a read that waits for the core
+    // register_sequences: a CONTROL write of each of four values, followed at
+    // once by reads of every register, with ID, CONTROL and COMMAND right
+    // behind STATUS or counter reads, which wait for the core
     task automatic case_register_sequences();
       int errors = error_count;
       int write_id;
