@@ -556,10 +556,129 @@ synchronous). The flow stitches 16 chains by location, each within one clock
 domain; the fabric domain has its own chain, and no chain ends on a
 synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers.
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
-followpins, M5 and M6 straps, and M8 and M9 straps with the block's supply
-pins on M9, and a macro grid reaches each SRAM's M4 rails. The static drop
-must stay within 3% on each rail, with 1.5 mW for each SRAM at 875 MHz.
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 followpins, M5 and M6 straps at 5.4 um, M7 straps at 21.6 um and an M8
+and M9 mesh at 10.8 um. Every M9 strap is a supply pin and runs the full
+height of the block. Each SRAM has a macro grid of its own, which takes the
+place of the core's M5 and M7 straps over the bank: three M5 pairs at 2.7 um
+that cross all of the bank's M4 rails, and one M7 pair that meets the M8 mesh
+above. The static drop must stay within 3% (21 mV) on each rail.
+
+The load comes from the sign-off power of run 7 (flow of commit 3e50582),
+93.3 mW at TT with the activity of the workload test, or 133 mA per rail at
+0.7 V. Sign-off counts each SRAM at its Liberty power in that workload
+(4.84 mW) plus 1.5 mW for its array at 875 MHz. The eight banks therefore
+draw more than half of the current from 5% of the core, and the standard
+cells draw the rest at about 1.65 uA per um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current per rail
+     - area
+   * - block
+     - 93.3 mW
+     - 133 mA
+     - 38,754 um2 (core)
+   * - one bank
+     - 6.34 mW
+     - 9.1 mA
+     - 234 um2
+   * - eight banks
+     - 50.7 mW
+     - 72 mA
+     - 1,873 um2
+   * - standard cells
+     - 42.6 mW
+     - 61 mA
+     - 36,882 um2
+
+Run 7's grid had its M8 and M9 at 21.6 um, eight pins a net, and no M7 strap
+over banks 2, 3, 6 and 7. It dropped 30.6 mV (4.37%) on VDD and 27.9 mV
+(3.98%) on VSS, both worst at bank 2, while standard cells away from the banks
+saw 2 to 6 mV. The 9 mA of bank 2 came down the M7 straps 4.5 and 8 um beyond
+its edges, ran 8 to 14 um along five M6 straps, and entered through the one M5
+strap over the bank, by five two-cut V5 vias, and along up to 5 um of each M4
+rail. Making one level ideal at a time (its metal and the via above it, at
+1/1000 of the kit's resistance) shows where the 30.6 mV were taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level made ideal
+     - VDD drop at bank 2
+   * - none
+     - 30.6 mV
+   * - M8 and V8
+     - 28.3 mV
+   * - M7 and V7
+     - 23.1 mV
+   * - M6 and V6
+     - 14.6 mV
+   * - M5 and V5
+     - 12.6 mV
+   * - M4 and V4
+     - 22.3 mV
+   * - M1 to M3 and their vias
+     - 28.6 mV
+
+The supply entry is therefore designed from the banks. A top meets the pins
+from its own straps on the Pad layer, which cross every M9 strap anywhere
+along the block. At 10.8 um there are 15 VDD and 16 VSS pins, feeding about
+8.6 mA each on average, and no point lies more than 5.4 um of M8 from a pin of
+its net. Every bank has a pin of each net within 2 um of its edges and three
+M8 straps of each net across it. Over the bank, the M7 pair takes the current
+straight down from M8 to the M6 straps, and the three M5 pairs give each net
+15 V5 vias and cut the M4 runs to at most 1.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply pins (M9, 1.6 um wide, y from 2.151 to 235.179 um)
+     - centre x from the die's south-west corner
+   * - VSS, 16 pins
+     - 4.16 + 10.8 k um, k = 0 to 15
+   * - VDD, 15 pins
+     - 7.36 + 10.8 k um, k = 0 to 14
+
+The figures below were measured with OpenROAD's static analysis
+(``analyze_power_grid``) on run 7's final database with the grid rebuilt, the
+instance power of run 7's sign-off, the kit's sheet and via resistances and
+the sources at the M9 pins. On run 7's own grid this gives exactly the
+sign-off figures. Each row adds to the one above, and the last is the grid of
+commit 64a7c70.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - run 7
+     - 4.37%
+     - 3.98%
+   * - M8 and M9 at 10.8 um
+     - 3.60%
+     - not measured
+   * - one M7 pair over each bank
+     - 2.07%
+     - 2.40%
+   * - three M5 pairs over each bank
+     - 1.54% (10.8 mV)
+     - 1.57% (11.0 mV)
+
+The drop scales with the current, so the block's power may grow evenly by
+about 90% before the limit binds. The extra straps lie over the banks alone,
+and M6 is unchanged. Along the 28 um of each bank, the straps block 30 of the
+174 M5 tracks (9 to 19 in run 7) and 22 or 23 of the 130 M7 tracks, where run
+7 had the same over banks 0, 1, 4 and 5 and none over the others. Those are
+vertical tracks that end at the core edge. Only the south pins under banks 4
+to 6, about 13 a bank on M5 and M7, cross them.
 
 Timing budget
 =============
