@@ -672,6 +672,10 @@ commit 64a7c70.
      - 1.54% (10.8 mV)
      - 1.57% (11.0 mV)
 
+The sign-off command's ``ir`` check, run on the same database, reads the same
+1.54% and 1.57%. Its worst points are no longer in a bank but at the bank
+clock buffers in the channel west of banks 0 and 4.
+
 The drop scales with the current, so the block's power may grow evenly by
 about 90% before the limit binds. The extra straps lie over the banks alone,
 and M6 is unchanged. Along the 28 um of each bank, the straps block 30 of the
