@@ -664,7 +664,7 @@ commit 64a7c70.
      - 3.98%
    * - M8 and M9 at 10.8 um
      - 3.60%
-     - not measured
+     - 2.94%
    * - one M7 pair over each bank
      - 2.07%
      - 2.40%
