@@ -27,11 +27,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# Each bank draws about 9 mA per rail through its M4 rails. Over the bank
-# its own M5 and M7 straps take the place of the core's, one M7 pair and
-# three M5 pairs, so that the current comes straight down from M8 rather
-# than along M6 from the core's M7 straps. The M5 straps start 1.4 um east
-# of the bank's west edge, clear of its signal pins.
+# Each bank's own M5 and M7 straps replace the core's over it, so that its
+# 9 mA come straight down from M8 rather than along M6. The first M5 strap
+# lies 1.4 um east of the bank's west edge, clear of the signal pins.
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -orient {R0 MX} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
