@@ -255,3 +255,5 @@ scan-check-fault: $(BUILD)/placed.odb
 model:
 	@command -v rumur >/dev/null || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
 	model/run.sh
+
+include eco/eco.mk

@@ -1,0 +1,236 @@
+# Late kit update on the closed database: banned cells out, repair under the raised wire capacitance, incremental routing
+
+set flow_corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+set kit $::env(KIT_DIR)
+
+read_db $::env(KIT_START)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Wire estimates of the kit update
+# The flow estimates clock wires on M5, so that estimate is taken again from
+# the raised M5 values.
+set_flow_rc
+source $kit/kit_rc.tcl
+set_wire_rc -clock -layer M5
+
+# Banned cells and their stand-ins, kept out of every repair
+set stand_in {}
+set file [open $kit/dont_use.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2 && ![string match #* $line]} {
+    dict set stand_in {*}$line
+  }
+}
+close $file
+if {[dict size $stand_in] == 0} {
+  error "no banned cell in $kit/dont_use.txt"
+}
+set_flow_dont_use
+set_dont_use [dict keys $stand_in]
+
+# Extracted parasitics of the closed database under the scaled rules
+foreach corner $flow_corners {
+  read_spef -corner $corner $::env(KIT_SPEF)
+}
+set figures {}
+foreach corner $flow_corners {
+  dict set figures setup_wns_ps_${corner}_before [sta::worst_slack -corner $corner -max]
+  dict set figures setup_tns_ps_${corner}_before [sta::total_negative_slack -corner $corner -max]
+  dict set figures hold_wns_ps_${corner}_before [sta::worst_slack -corner $corner -min]
+  dict set figures hold_tns_ps_${corner}_before [sta::total_negative_slack -corner $corner -min]
+}
+dict set figures slew_violations_before [sta::max_slew_violation_count]
+dict set figures capacitance_violations_before [sta::max_capacitance_violation_count]
+
+# Cells as closed, without the filler
+remove_fillers
+set closed {}
+foreach inst [$block getInsts] {
+  dict set closed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# Banned instances take the stand-in of the same function and footprint
+set db [ord::get_db]
+set banned_before 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stand_in $master]} {
+    incr banned_before
+    $inst swapMaster [$db findMaster [dict get $stand_in $master]]
+  }
+}
+puts "kit_update: $banned_before banned instances replaced"
+
+# Repair, sizing first
+# The first setup pass may only resize and swap pins. The second adds buffers
+# where sizing left a miss. Hold repair is buffering by nature.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "sizeup,swap" -verbose
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin 8 -verbose
+
+# Legalize the new and resized cells only
+# Cells that the repair left alone are locked, so that their wires stay valid.
+proc as_closed {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::closed $name]
+    && [dict get $::closed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [as_closed $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Pin shapes of a master, to tell a swap that keeps every wire valid
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Changes against the closed database
+# A cell that kept its place and changed only to a master with the same pin
+# shapes (another threshold flavour) keeps its wires. Nets on any other
+# changed cell lose their wires and are routed again.
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[as_closed $inst]} {
+    continue
+  }
+  if {![dict exists $closed $name]} {
+    incr added
+  } else {
+    lassign [dict get $closed $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    } elseif {[pin_shapes [$db findMaster $master]] eq [pin_shapes [$inst getMaster]]} {
+      incr swapped
+      continue
+    } else {
+      incr resized
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name cell} $closed {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+set banned_after 0
+foreach inst [$block getInsts] {
+  incr banned_after [dict exists $stand_in [[$inst getMaster] getName]]
+}
+foreach corner $flow_corners {
+  dict set figures setup_wns_ps_${corner}_repaired [sta::worst_slack -corner $corner -max]
+  dict set figures setup_tns_ps_${corner}_repaired [sta::total_negative_slack -corner $corner -max]
+  dict set figures hold_wns_ps_${corner}_repaired [sta::worst_slack -corner $corner -min]
+  dict set figures hold_tns_ps_${corner}_repaired [sta::total_negative_slack -corner $corner -min]
+}
+dict set figures slew_violations_repaired [sta::max_slew_violation_count]
+dict set figures capacitance_violations_repaired [sta::max_capacitance_violation_count]
+set lines [list "banned_before $banned_before" "banned_after $banned_after" "cells_added $added" \
+  "cells_removed $removed" "cells_resized $resized" "cells_swapped $swapped" "cells_moved $moved" \
+  "nets_rewired $rewired"]
+dict for {key value} $figures {
+  lappend lines [format "%s %.1f" $key $value]
+}
+write_report kit_eco.rpt [join $lines "\n"]
+puts [join $lines "\n"]
+if {$banned_after} {
+  error "$banned_after banned instances left"
+}
+
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/kit_eco_congestion.rpt
+
+# Stop before detailed routing, for a trial on a database whose routing is unfinished
+if {!$::env(KIT_ECO_ROUTE)} {
+  puts "kit_update: KIT_ECO_ROUTE is 0, stopped after global routing with $rewired nets unrouted"
+  write_db $build/kit_grt.odb
+  write_def $build/kit_grt.def
+  exit
+}
+
+# Detailed routing of the rewired nets
+# A routed block can stop the router with DRT-1231 (a pin without an access
+# point) on a net that the repair did not touch. Such a net loses its wires
+# too, and the router starts again.
+proc route_changed {} {
+  for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $::build/reports/kit_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$round == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      set iterm [[ord::get_db_block] findITerm [string trim $word "(),."]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {$nets eq {}} {
+      error "DRT-1231 names no pin: $message"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "kit_update: DRT-1231, [llength $nets] more nets rerouted"
+  }
+}
+route_changed
+set antennas [check_antennas -report_file $build/reports/kit_eco_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -iterations 3
+  route_changed
+  check_antennas -report_file $build/reports/kit_eco_antennas.rpt
+}
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+write_db $build/eco.odb
