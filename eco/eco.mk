@@ -104,9 +104,9 @@ kit-eco-fault: $(KIT)/capacitance.log
 	scripts/kit_fault.sh $(KIT) $(KIT_START_DEF)
 
 # Sign-off of the ECO's database, and its own check
-signoff-eco: kit-eco
+signoff-eco: $(KIT_BUILD)/final.gds $(KIT_BUILD)/reports/start.rpt $(KIT_BUILD)/reports/after.rpt
 	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -D eco_build=$(KIT_BUILD) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -D flow_build=$(BUILD) -D eco_build=$(KIT_BUILD) || status=1; \
 	$(MAKE) --no-print-directory kit-eco-check || status=1; \
 	exit $$status
 

@@ -1,7 +1,8 @@
 # Timing of a database under the kit update's raised wire capacitance, for one sign-off mode and corner
 
-# One corner a session keeps the memory near 4 GB. Three corners' parasitics
-# took it to 6.6 GB.
+# One corner a session, as sign-off times them: with three corners loaded,
+# hold at SS and FF read up to 19 ps better on run 7, and the memory rose
+# from about 4 GB to 6.6 GB.
 set corner $::env(KIT_CORNER)
 set flow_corners [list $corner]
 source [file dirname [info script]]/setup.tcl
