@@ -31,7 +31,19 @@ if {[dict size $stand_in] == 0} {
 set_flow_dont_use
 set_dont_use [dict keys $stand_in]
 
+# Cells as closed, without the filler
+remove_fillers
+set closed {}
+foreach inst [$block getInsts] {
+  dict set closed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
 # Extracted parasitics of the closed database under the scaled rules
+# The global-route estimates go in first, so that the repair estimates the
+# nets it changes from their new global routes. With the extracted values
+# alone it takes a changed net to have no wire (EST-0027).
+estimate_parasitics -global_routing
 foreach corner $flow_corners {
   read_spef -corner $corner $::env(KIT_SPEF)
 }
@@ -44,14 +56,6 @@ foreach corner $flow_corners {
 }
 dict set figures slew_violations_before [sta::max_slew_violation_count]
 dict set figures capacitance_violations_before [sta::max_capacitance_violation_count]
-
-# Cells as closed, without the filler
-remove_fillers
-set closed {}
-foreach inst [$block getInsts] {
-  dict set closed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
 
 # Banned instances take the stand-in of the same function and footprint
 set db [ord::get_db]
