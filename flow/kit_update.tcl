@@ -31,33 +31,23 @@ if {[dict size $stand_in] == 0} {
 set_flow_dont_use
 set_dont_use [dict keys $stand_in]
 
-# Cells as closed, without the filler
+# Cells and wired nets as closed, without the filler
 remove_fillers
 set closed {}
 foreach inst [$block getInsts] {
   dict set closed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 global_route -start_incremental
 
-# Extracted parasitics of the closed database under the scaled rules
-# The global-route estimates go in first, so that the repair estimates the
-# nets it changes from their new global routes. With the extracted values
-# alone it takes a changed net to have no wire (EST-0027).
-estimate_parasitics -global_routing
-foreach corner $flow_corners {
-  read_spef -corner $corner $::env(KIT_SPEF)
-}
-set figures {}
-foreach corner $flow_corners {
-  dict set figures setup_wns_ps_${corner}_before [sta::worst_slack -corner $corner -max]
-  dict set figures setup_tns_ps_${corner}_before [sta::total_negative_slack -corner $corner -max]
-  dict set figures hold_wns_ps_${corner}_before [sta::worst_slack -corner $corner -min]
-  dict set figures hold_tns_ps_${corner}_before [sta::total_negative_slack -corner $corner -min]
-}
-dict set figures slew_violations_before [sta::max_slew_violation_count]
-dict set figures capacitance_violations_before [sta::max_capacitance_violation_count]
-
 # Banned instances take the stand-in of the same function and footprint
+# The swap comes ahead of the parasitic estimates, since a cell changed after
+# them and outside the repair stops the repair with EST-0104.
 set db [ord::get_db]
 set banned_before 0
 foreach inst [$block getInsts] {
@@ -68,6 +58,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "kit_update: $banned_before banned instances replaced"
+
+# Extracted parasitics of the closed database under the scaled rules
+# The global-route estimates go in first, so that the repair estimates the
+# nets it changes from their new global routes. With the extracted values
+# alone it takes a changed net to have no wire (EST-0027). The stand-ins have
+# the pins of the cells they replace, so the extracted values hold for them.
+estimate_parasitics -global_routing
+foreach corner $flow_corners {
+  read_spef -corner $corner $::env(KIT_SPEF)
+}
+set figures {}
+foreach corner $flow_corners {
+  dict set figures setup_wns_ps_${corner}_start [sta::worst_slack -corner $corner -max]
+  dict set figures setup_tns_ps_${corner}_start [sta::total_negative_slack -corner $corner -max]
+  dict set figures hold_wns_ps_${corner}_start [sta::worst_slack -corner $corner -min]
+  dict set figures hold_tns_ps_${corner}_start [sta::total_negative_slack -corner $corner -min]
+}
+dict set figures slew_violations_start [sta::max_slew_violation_count]
+dict set figures capacitance_violations_start [sta::max_capacitance_violation_count]
 
 # Repair, sizing first
 # The first setup pass may only resize and swap pins. The second adds buffers
@@ -153,12 +162,24 @@ dict for {name cell} $closed {
     incr removed
   }
 }
-set rewired 0
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Nets left to route
+# The incremental global router also drops the wires of the nets that the
+# repair changed, so the count is taken from the nets themselves.
+set unwired 0
+set new_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+    if {[dict exists $wired [$net getName]]} {
+      incr unwired
+    } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+      incr new_nets
+    }
   }
 }
 set banned_after 0
@@ -175,7 +196,7 @@ dict set figures slew_violations_repaired [sta::max_slew_violation_count]
 dict set figures capacitance_violations_repaired [sta::max_capacitance_violation_count]
 set lines [list "banned_before $banned_before" "banned_after $banned_after" "cells_added $added" \
   "cells_removed $removed" "cells_resized $resized" "cells_swapped $swapped" "cells_moved $moved" \
-  "nets_rewired $rewired"]
+  "nets_unwired $unwired" "nets_added_unrouted $new_nets"]
 dict for {key value} $figures {
   lappend lines [format "%s %.1f" $key $value]
 }
@@ -190,7 +211,7 @@ global_route -end_incremental -congestion_report_file $build/reports/kit_eco_con
 
 # Stop before detailed routing, for a trial on a database whose routing is unfinished
 if {!$::env(KIT_ECO_ROUTE)} {
-  puts "kit_update: KIT_ECO_ROUTE is 0, stopped after global routing with $rewired nets unrouted"
+  puts "kit_update: KIT_ECO_ROUTE is 0, stopped after global routing with [expr {$unwired + $new_nets}] nets without wires"
   write_db $build/kit_grt.odb
   write_def $build/kit_grt.def
   exit
