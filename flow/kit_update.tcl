@@ -108,27 +108,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Pin shapes of a master, to tell a swap that keeps every wire valid
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-
 # Changes against the closed database
-# A cell that kept its place and changed only to a master with the same pin
-# shapes (another threshold flavour) keeps its wires. Nets on any other
-# changed cell lose their wires and are routed again.
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+# The incremental global router drops them too, even where only the threshold
+# flavour changed and every pin stayed where it was.
 set added 0
 set resized 0
-set swapped 0
 set moved 0
 set touched {}
 foreach inst [$block getInsts] {
@@ -142,9 +127,6 @@ foreach inst [$block getInsts] {
     lassign [dict get $closed $name] master x y
     if {[list $x $y] ne [$inst getLocation]} {
       incr moved
-    } elseif {[pin_shapes [$db findMaster $master]] eq [pin_shapes [$inst getMaster]]} {
-      incr swapped
-      continue
     } else {
       incr resized
     }
@@ -195,7 +177,7 @@ foreach corner $flow_corners {
 dict set figures slew_violations_repaired [sta::max_slew_violation_count]
 dict set figures capacitance_violations_repaired [sta::max_capacitance_violation_count]
 set lines [list "banned_before $banned_before" "banned_after $banned_after" "cells_added $added" \
-  "cells_removed $removed" "cells_resized $resized" "cells_swapped $swapped" "cells_moved $moved" \
+  "cells_removed $removed" "cells_resized $resized" "cells_moved $moved" \
   "nets_unwired $unwired" "nets_added_unrouted $new_nets"]
 dict for {key value} $figures {
   lappend lines [format "%s %.1f" $key $value]
