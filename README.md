@@ -61,7 +61,8 @@ figure and cause in `signoff/pending`.
 | slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
 | static IR drop | 3% per rail | 4.37% VDD, 3.98% VSS, at bank 2 | signoff `ir` |
 | antennas | none | 0 nets, 0 pins (`check_antennas`; signoff: the kit has no antenna rules) | run 7 |
-| banned cells of the kit update | within 5% of instances (ECO budget) | 0 of 127,466 (final DEF) | run 7, `scripts/banned_cells.py` |
+| banned cells of the kit update | none after the ECO | 0 of 127,466 (final DEF); 0 after the trial ECO | run 7, `scripts/banned_cells.py` |
+| cells changed by the kit update's ECO | at most 5% | 1,024 of 127,458 (0.80%), up to global routing | trial on run 7, `scripts/eco_changes.py` |
 
 ## What is closed and what is open
 
@@ -121,10 +122,11 @@ Open:
   mutant run leaves assertions out.
 * The hand-off views other than the GDS and the netlist (abstract LEF,
   Liberty timing models, SPEF by corner) are not yet built by make.
-* The late kit update (ECO) has not been started. The cells that it bans
-  (the smallest-drive SLVT four-input AOI and OAI) are not used: 0 of
-  127,466 instances of run 7's final DEF, against a budget of 5%
-  (`scripts/banned_cells.py`).
+* The late kit update (banned cells, raised wire capacitance) is built as
+  an ECO on a copy of the closed database (`make kit-eco`), with its own
+  sign-off configuration, as the note "Register cache: the late kit update"
+  describes. The closed database does not exist yet, so the ECO has only run
+  as a trial on run 7's database, up to global routing.
 * The Murphi protocol models run by `make model` outside CI (about nine
   minutes); the pipeline model does not reach a read that merges a buffered
   write or a read blocked by an overflow queue at its size
@@ -169,13 +171,16 @@ Other targets:
 | `make eco` | timing ECO on the routed database with extracted parasitics |
 | `make finish` | filler, supply and row checks, final database, DEF and netlist |
 | `make gds` | GDS of the final database, checked against the DEF |
-| `make signoff` | all of the above, `signoff run` in full, and the own checks |
+| `make signoff` | all of the above, `signoff run` in full, and the own checks, for the closed database and for its ECO |
 | `make signoff-checks` | own checks: SLVT share, utilization by stage, clock insertion and skew, SRAM clock pins, banned cells, floorplan targets, scan shift and the four-state check on the final netlist |
 | `make signoff-checks-fault` | each own sign-off check run on a faulty copy, which it must reject |
 | `make check-floorplan` | utilization, channels, pin sides, bank orientation, chains, layers |
 | `make xcheck`, `make xcheck-fault` | four-state reset simulation, RTL and netlist; and on RTL with a reset taken out |
 | `make scan-check`, `make scan-check-fault` | shift through every chain of the placed netlist; and on copies with a broken and a short chain |
 | `make model` | Murphi models of the write, free, miss and replay ordering |
+| `make kit-eco` | the late kit update as an ECO on the closed database, in `build/register_cache_eco`, with the own check (`KIT_ECO_ROUTE=0` stops before detailed routing) |
+| `make kit-eco-check`, `make kit-eco-fault` | no banned cell left and at most 5% of the cells changed; and each check of the update on a faulty input |
+| `make signoff-eco` | `signoff run` of the ECO's configuration and its own check (part of `make signoff`) |
 
 Each stage saves its database in `build/register_cache` and is run again
 only when the content of its inputs or of its settings changes. Two
