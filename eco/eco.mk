@@ -70,7 +70,7 @@ $(KIT_ECO_DB): $(KIT_BUILD)/eco.stamp
 	$(KIT_OPENROAD) -log $(KIT_BUILD)/logs/kit_update.log flow/kit_update.tcl
 
 # Filler, final views and GDS, by the flow's own finishing stage
-$(KIT_BUILD)/final.odb: $(KIT_BUILD)/eco.odb flow/finish.tcl
+$(KIT_BUILD)/final.odb: $(KIT_BUILD)/eco.odb flow/setup.tcl flow/finish.tcl
 	$(KIT_OPENROAD) -log $(KIT_BUILD)/logs/finish.log flow/finish.tcl
 
 $(KIT_BUILD)/final.gds: $(KIT_BUILD)/final.odb flow/gds.sh
