@@ -152,7 +152,8 @@ dict for {name net} $touched {
 
 # Nets left to route
 # The incremental global router also drops the wires of the nets that the
-# repair changed, so the count is taken from the nets themselves.
+# repair changed, so the count is taken from the nets themselves. The second
+# count holds the new nets, and any net that had no wire at the start.
 set unwired 0
 set new_nets 0
 foreach net [$block getNets] {
@@ -178,7 +179,7 @@ dict set figures slew_violations_repaired [sta::max_slew_violation_count]
 dict set figures capacitance_violations_repaired [sta::max_capacitance_violation_count]
 set lines [list "banned_before $banned_before" "banned_after $banned_after" "cells_added $added" \
   "cells_removed $removed" "cells_resized $resized" "cells_moved $moved" \
-  "nets_unwired $unwired" "nets_added_unrouted $new_nets"]
+  "nets_unwired $unwired" "nets_new $new_nets"]
 dict for {key value} $figures {
   lappend lines [format "%s %.1f" $key $value]
 }
