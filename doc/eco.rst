@@ -130,7 +130,7 @@ database that sign-off never saw.
      - banned list, scaled RC set-up and rules, and their check
    * - start timing
      - extraction of the closed database with the scaled rules; setup and
-       hold in both sign-off modes at SS, TT and FF, one session each
+       hold in both sign-off modes at SS, TT and FF, one OpenROAD run each
    * - ECO stage (``flow/kit_update.tcl``)
      - reads the closed database, removes the filler, swaps each banned
        instance for its stand-in, reads the SPEF at SS and FF over
@@ -309,16 +309,16 @@ trial), worst slack in ps, and TNS where it is negative:
 Under the raised capacitance, 4,222 pins break a slew limit at SS (2,507 at
 TT, 2,915 at FF), and no pin breaks a capacitance limit.
 
-The ECO stage ends its repair with these figures at SS and FF, in one
-session, on the extracted values for unchanged nets and global-route
-estimates for the nets that it changed. They are no sign-off figures: the
-changed nets are not yet routed in detail, and the first-pass wiring of run
-7 is what the extraction reads for the rest.
+The ECO stage ends its repair with these figures at SS and FF, both
+loaded in the stage's one OpenROAD run, on the extracted values for the
+unchanged nets and global-route estimates for the nets that it changed.
+They are not sign-off figures, since the changed nets are not yet routed in
+detail and the extraction reads run 7's first-pass wiring for the rest.
 
 .. list-table::
    :header-rows: 1
 
-   * - after the repair (ECO session)
+   * - after the repair (ECO stage)
      - SS
      - FF
    * - setup WNS, TNS
@@ -368,7 +368,7 @@ counts a cell that was both resized and moved under both figures, so its sum
 design and sdc passed as well, and lock had nothing to compare.
 
 The stage took 30 minutes on 4 threads up to the global route, most of it
-in the setup repair, and its process peaked at 6.0 GB. Each timing session
+in the setup repair, and its process peaked at 6.0 GB. Each timing run
 took 2 to 3 minutes, the extraction among them.
 
 Planted banned cells
@@ -378,13 +378,13 @@ The first planted copy was made from run 7's final database. The stage of
 commit bbaa693 replaced all 60 banned instances and then stopped at its
 first repair with EST-0104 (inconsistent parasitics state), since it swapped
 the cells after the global-route estimates. Commit 7e249f6 swaps them ahead
-of the estimates, and a short session on the same copy (swap, estimates,
+of the estimates, and a short OpenROAD run on the same copy (swap, estimates,
 slew repair) then ran clean.
 
 The second planted copy was made from the trial's own database after global
 routing, to keep the run short. The stage of commit 7e249f6 reported 60
 banned instances before the swap and none after it, and met setup and hold
-at SS and FF in its session (setup +5.8 ps, hold +11.1 ps at SS). It then
+at SS and FF within the stage (setup +5.8 ps, hold +11.1 ps at SS). It then
 stopped in the incremental global route with GRT-0116 (congestion), because
 that copy still held the trial's nets without wires (2,609 of them by the
 stage's count) on top of its own, and the block's routing is at 80 to 100%

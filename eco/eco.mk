@@ -35,7 +35,7 @@ $(KIT)/capacitance.log: $(KIT)/kit.stamp
 	@tail -1 $@
 
 # Timing under the raised capacitance, in both sign-off modes at every corner,
-# one session each. The first session extracts, and the others read its SPEF.
+# one OpenROAD run each. The first run extracts, and the others read its SPEF.
 KIT_REPORT_SCRIPTS = flow/setup.tcl flow/kit_report.tcl
 
 define kit_timing

@@ -1,6 +1,6 @@
 # Timing of a database under the kit update's raised wire capacitance, for one sign-off mode and corner
 
-# One corner a session, as sign-off times them: with three corners loaded,
+# Each corner is timed alone, as sign-off does. With three corners loaded,
 # hold at SS and FF read up to 19 ps better on run 7, and the memory rose
 # from about 4 GB to 6.6 GB.
 set corner $::env(KIT_CORNER)
