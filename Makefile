@@ -262,3 +262,4 @@ model:
 	model/run.sh
 
 include views.mk
+include eco/eco.mk
