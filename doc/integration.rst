@@ -295,20 +295,25 @@ and ``rn_free_valid`` must stay low while the core is in reset.
 Power
 =====
 
-The supplies enter on M9. ``VDD`` and ``VSS`` each have eight pin straps,
-1.6 um wide, running north to south from y = 2.151 um to y = 235.179 um. The
-first ``VSS`` strap is centred at x = 4.160 um, each ``VDD`` strap lies
-3.2 um east of a ``VSS`` strap, and the pairs repeat every 21.6 um. The
-parent drops its grid's vias onto these straps.
+The supplies enter on M9. Every M9 strap of the block's grid is a pin,
+1.6 um wide and running north to south from y = 2.151 um to y = 235.179 um:
+16 ``VSS`` pins centred at x = 4.16 + 10.8 k um (k = 0 to 15) and 15 ``VDD``
+pins at x = 7.36 + 10.8 k um (k = 0 to 14). The parent meets them from its
+own straps on the Pad layer, which may cross them anywhere along the block.
+This grid (commit 64a7c70) is not yet in a routed database; run 7's grid had
+eight pins of each net at a pitch of 21.6 um.
 
-Under them, the block's own grid has eleven strap pairs on M8, running east
-to west every 21.6 um. The abstract marks them as M8 obstructions, and the
-M9 straps as M9 obstructions, so the parent's own wiring over the block runs
-between them. Signals use M1 to M7 only.
+Under the pins, the block's M8 straps run east to west at the same 10.8 um
+pitch. The abstract marks the M8 and M9 straps as obstructions, so M8 and M9
+over the block are taken by the grid and the parent routes no signal there.
+Signals use M1 to M7 only.
 
 The whole sign-off run of run 7 (flow of commit 3e50582) reads 93.3 mW at TT
 in the func mode over the bench's workload run. Of that, 8.3 mW is in the
 clock network and 1.37 mW is leakage. In that run the SRAM's own view gives
-each bank 4.8 mW, while the drop analysis counts 1.5 mW for each SRAM, the figure in
-the sign-off limits. That analysis measured a static drop of 4.37% on VDD
-at bank 2, against a limit of 3%.
+each bank 4.8 mW, and the drop analysis adds the 1.5 mW of the array at
+875 MHz that the sign-off limits give for each SRAM. On run 7's grid the
+static drop was 4.37% on VDD at bank 2, against a limit of 3%. The grid of
+commit 64a7c70, rebuilt on run 7's final database, reads 1.54% on VDD and
+1.57% on VSS in the sign-off ``ir`` check (specification, section Power
+grid).
