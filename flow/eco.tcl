@@ -40,7 +40,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The global-route estimates go in under the extracted values, so that the
+# repair estimates each net it changes from its new global route. With the
+# extracted values alone it takes a changed net to have no wire (EST-0027).
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/routed.spef
+}
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
