@@ -39,18 +39,24 @@ set padded {}
 foreach name [dict keys $cache_array] {
   lappend padded [get_cells $name]
 }
-set_placement_padding -instances $padded -left 1 -right 1
+set_placement_padding -instances $padded -left 2 -right 2
 puts "cache array padding on [llength $padded] instances"
 
 # Global placement
+# One site on each side of every other cell keeps gaps for pin access. At no
+# padding a sixth of the 5.4 um tiles ended over 80% cell area (up to 101%),
+# in the replacement compare, the miss queues and the east bypass strip, and
+# the detailed router left twice as many violations per tile there as in
+# the tiles at 30 to 80%.
 # Timing-driven placement takes about 45 minutes at this block's size, far
 # beyond the landing checks' budget, which place with TIMING_DRIVEN=0.
+set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment M2-M7 0.25
 if {$::env(TIMING_DRIVEN)} {
-  global_placement -timing_driven -routability_driven -density 0.60 \
+  global_placement -timing_driven -routability_driven -density 0.62 \
     -timing_driven_net_reweight_overflow 30
 } else {
-  global_placement -routability_driven -density 0.60
+  global_placement -routability_driven -density 0.62
 }
 
 # Scan chains
