@@ -25,10 +25,13 @@ and 16 colours.
 Figures come from the run named in the last column; runs are listed in
 [runs/runs.rst](runs/runs.rst). The layout figures are from run 7 (RTL of
 commit cae3e57, flow of commit 3e50582), which reached a GDS with its
-detailed routing stopped after the first pass. Sign-off figures are from the
-whole `signoff run signoff/register_cache.toml --record` on commit 3e50582
-with that build (the `signoff` column). Nothing is signed off: that run
-fails routing, lvs, drc, electrical, slack, clocks and ir, each listed with its
+detailed routing stopped after the first pass, and the routing figures also
+from run 8 (flow of commit 1c64214 on branch `run8`), which rebalanced the
+routing layers and was stopped in its second detailed-routing pass.
+Sign-off figures are from the whole
+`signoff run signoff/register_cache.toml --record` on commit 3e50582 with
+run 7's build (the `signoff` column). Nothing is signed off: that run fails
+routing, lvs, drc, electrical, slack, clocks and ir, each listed with its
 figure and cause in `signoff/pending`.
 
 | target | limit | measured | source |
@@ -54,15 +57,16 @@ figure and cause in `signoff/pending`.
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
-| global routing overflow | none | 0 | run 7 |
-| detailed routing | clean | 109,112 violations after the first pass (stopped there) | run 7 |
+| global routing overflow | none | 0, with M2 and M3 held back by half (M2 63%, M3 77%, M6 37%, M7 42% of the adjusted capacity) | run 8 |
+| detailed routing | clean | 84,611 violations after the first pass (run 7: 109,112); stopped in the second pass | run 8 |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
 | DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
-| static IR drop | 3% per rail | 4.37% VDD, 3.98% VSS, at bank 2 | signoff `ir` |
+| static IR drop | 3% per rail | 4.37% VDD, 3.98% VSS, at bank 2; 1.54% and 1.57% with the grid of commit 64a7c70 rebuilt on run 7's final database | signoff `ir` |
 | antennas | none | 0 nets, 0 pins (`check_antennas`; signoff: the kit has no antenna rules) | run 7 |
 | banned cells of the kit update | none after the ECO | 0 of 127,466 (final DEF); 0 after the trial ECO | run 7, `scripts/banned_cells.py` |
 | cells changed by the kit update's ECO | at most 5% | 1,024 of 127,458 (0.80%), up to global routing | trial on run 7, `scripts/eco_changes.py` |
+| hand-off views | built by make | GDS, netlists, abstract LEF, Liberty at SS, TT and FF, SPEF by corner, SDC by mode and pin order, each checked against the database | `make views` on run 7's database |
 
 ## What is closed and what is open
 
@@ -82,51 +86,56 @@ faulty copy (`make signoff-checks-fault`).
 
 Open:
 
-* Detailed routing does not finish. The bank rule mended the stop of run 6
-  (no DRT-0255 in run 7), but the first pass leaves 109,112 violations, and
-  the second pass ran at about 85 minutes, so run 7 stopped the router after
-  the first pass (`DROUTE_END_ITER=0`) and took the unfinished routing to
-  GDS and sign-off. The global router's usage is 80 to 100% of its adjusted
-  capacity over most of the core (runs/07_congestion.png): the block needs
-  fewer wires or more tracks. The shorts (3,557 in LVS), the DRC failures,
-  the scan-enable slews and most of the setup misses (-101.9 ps against +2.3
-  ps at global routing) come from that wiring
-  (runs/07_routed_pass.rst).
-* The timing ECO stage has not run on the design: run 7 passed the routed
-  database through it (`ECO_REPAIR=0`), since its own detailed routing would
-  repeat the 50-minute first pass and leave the same violations.
-* The static IR drop is 4.37% on VDD and 3.98% on VSS at bank 2, against 3%;
-  the supplies enter through eight M9 pin shapes. The grid is not yet
-  changed.
-* The block has more than twice the planned 50,000 instances even at the
-  smallest legal size of 24 entries: 116,529 cells at synthesis, 117,801
-  placed and 127,458 routed. The specification corrects the plan to the
-  measured size, about 115,000 synthesized cells, and records each unit
-  against the plan (section Sizes and margins). This size is what fills the
-  routing tracks.
-* Clock-pin slew at TT passes 60 ps at 10 register clock pins (93.6 ps), all
-  on the gated clock of `g_bank[3]`'s `previous_data`, whose flops lie up to
-  100 um apart. The tree stage has since changed (commit 00a56d5: smaller
-  leaf clusters, repeaters from the clock pins, a buffer for each SRAM clock
-  pin). On run 7's placed database it cut the pins over 60 ps on the flow's
-  estimate from 247 to 115 and the hold buffers from 4,917 to 4,258, but it
-  has not been routed, and the estimate still shows that gated net.
-* After the tree, the worst setup endpoints are the enables of the overflow
-  entries' clock gates, which are clocked 200 ps ahead of the flops that
-  drive them. Repair at global routing met them; the lasting fix is an
-  enable that is ready a cycle earlier, or gates clocked later.
-* The mutant draw leaves two survivors: an AHB read-data select that no
-  legal AHB-Lite transfer can show, and the reset of the victim registers in
-  `replacement`, which by our reasoning no output shows within the interface
-  contract. The bench sees that mutant only through an assertion, and the
-  mutant run leaves assertions out.
-* The hand-off views other than the GDS and the netlist (abstract LEF,
-  Liberty timing models, SPEF by corner) are not yet built by make.
+* Detailed routing does not finish. Run 7's first pass left 109,112
+  violations. The wiring of that run, measured by unit and layer, has no
+  single dominant structure, but puts a third of all wire on M3, and a sixth
+  of the 5.4 um tiles hold over 80% cell area, where the router left twice
+  as many markers per tile (runs/08_layer_balance.rst). Run 8 held back half
+  of M2 and M3 in global routing, which moved the long wires to M4 to M7 and
+  cut the first-pass violations to 84,611. The second pass still ran at
+  about 85 minutes, so run 8 was stopped there. One site of padding on each
+  side of every cell (commit 92e7dc4) brings the tiles over 80% from 168 to
+  23 on the timing-driven placement and costs no timing. Run 9 carries it
+  together with the new power grid and was taken to global routing; its
+  results are in runs/runs.rst.
+* Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
+  is still run 7's, taken on the unfinished first-pass wiring. The shorts
+  (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
+  setup misses (-101.9 ps against +2.3 ps at global routing) come from that
+  wiring. The hold miss at FF (`scan_in[14]` into the first flop of chain
+  14) reappeared at global routing in run 8, after the incremental route
+  that follows the hold repair. The timing ECO stage has not yet repaired a
+  routed database; it now times the nets it changes on their new global
+  routes.
+* The static IR drop of run 7 is 4.37% on VDD and 3.98% on VSS at bank 2,
+  against 3%. The grid has since changed (commit 64a7c70): every M9 strap is
+  a pin at a 10.8 um pitch, and each bank has its own M5 and M7 straps.
+  Rebuilt on run 7's final database, the sign-off `ir` check reads 1.54%
+  and 1.57%. It has not yet been routed through.
+* Clock-pin slew at TT passes 60 ps at 10 register clock pins (93.6 ps) in
+  run 7, all on the gated clock of `g_bank[3]`'s `previous_data`. The tree
+  stage of commit 00a56d5 (smaller leaf clusters, repeaters from the clock
+  pins, a buffer for each SRAM clock pin) was routed globally in run 8 but
+  not to the end. The SRAM clock buffers still stand 27 um from their pins,
+  since the bank channels hold no rows.
+* The enables of the overflow entries' clock gates are clocked about 200 ps
+  ahead of the flops that drive them. Repair met them at global routing in
+  runs 7 and 8; the lasting fix (an enable ready a cycle earlier, or gates
+  clocked later) is not made.
+* Two mutants survive, an AHB read-data select and the reset of the victim
+  registers in `replacement`. Neither can show at the ports of a legal
+  transfer sequence (doc/verification.rst). Two bench runs were added that
+  try them through the ports (`first_inserts`, `register_sequences`); they
+  pass and catch other mutants, not these two.
 * The late kit update (banned cells, raised wire capacitance) is built as
   an ECO on a copy of the closed database (`make kit-eco`), with its own
   sign-off configuration, as the note "Register cache: the late kit update"
   describes. The closed database does not exist yet, so the ECO has only run
-  as a trial on run 7's database, up to global routing.
+  as a trial on run 7's database, up to global routing. The margin that the
+  ECO needs on the closed database is not yet derived.
+* The hand-off views are built by `make views` and checked, so far on run
+  7's database only. The timing model's output hold is optimistic, and the
+  integration notes say which paths must be timed flat.
 * The Murphi protocol models run by `make model` outside CI (about nine
   minutes); the pipeline model does not reach a read that merges a buffered
   write or a read blocked by an overflow queue at its size
@@ -181,6 +190,8 @@ Other targets:
 | `make kit-eco` | the late kit update as an ECO on the closed database, in `build/register_cache_eco`, with the own check (`KIT_ECO_ROUTE=0` stops before detailed routing) |
 | `make kit-eco-check`, `make kit-eco-fault` | no banned cell left and at most 5% of the cells changed; and each check of the update on a faulty input |
 | `make signoff-eco` | `signoff run` of the ECO's configuration and its own check (part of `make signoff`) |
+| `make views`, `make views-eco` | hand-off views of the closed database in `build/register_cache/views` and of the ECO database in `build/register_cache_eco/views`: GDS, netlists with and without physical cells, abstract LEF, Liberty at SS, TT and FF (one corner a session), SPEF by corner, SDC by mode, pin order, with their own check and a timing correlation (`VIEWS_DB` names another database) |
+| `make views-fault` | the views check on a faulty copy of each view, which it must reject |
 
 Each stage saves its database in `build/register_cache` and is run again
 only when the content of its inputs or of its settings changes. Two
@@ -195,7 +206,10 @@ netlist was reused), floorplan under a minute and placement 37 minutes on
 first detailed-routing pass 58 minutes on 10 (about 46 GB of memory), the
 extracted report 4.5 minutes, the ECO stage and its report 7 minutes,
 filler and GDS one minute, and the whole `signoff run` 67 minutes with 8
-cores.
+cores. In run 8, with M2 and M3 held back, global routing took 61 minutes
+(half an hour of it in setup repair) and the first detailed-routing pass
+again 50 minutes on 10 threads, at a peak of 44.7 GB; the machine has 47 GB,
+so nothing large can run beside the detailed router.
 
 ## Layout of the repository
 
@@ -206,8 +220,9 @@ cores.
 | tests/ | unit tests, four-state check, scan check |
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | synthesis settings and the OpenROAD stages |
-| scripts/ | floorplan and scan target check |
+| scripts/ | own checks (floorplan, sign-off items, views, kit update, change count), fault drivers, wiring by unit |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, registers, integration notes, design review |
+| doc/ | specification, interface, registers, integration notes, design review, verification, the kit-update ECO note |
+| eco/ | make rules of the kit-update ECO |
 | model/ | Murphi models |
 | runs/ | run table, run records and the layout picture |
