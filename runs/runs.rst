@@ -99,3 +99,14 @@ file.
      - -7.6 ps (FF, one scan input)
      - 0
      - 109,112 router violations; DRC and LVS fail
+   * - 8 (08_layer_balance)
+     - cae3e57 (flow 1c64214, branch ``run8``; run 7's placement)
+     - 24
+     - detailed routing, stopped in its second pass
+     - 117,801
+     - 19,699 after global routing
+     - -0.8 (global routing)
+     - -0.003
+     - -10.0 ps (FF, one scan input)
+     - 0
+     - 84,611 router violations after the first pass
