@@ -10,8 +10,7 @@ routed run 8 with the settings that held.
 
 Run 8 is run 7's placed database (RTL cae3e57, floorplan and placement of
 flow 3e50582, which the stage stamps kept) taken through the tree stage of
-commit 00a56d5 and the global-routing stage of commit 498d44f (branch
-``run8``, based on main at 4095024). The tree and global routing ran on 8
+commit 00a56d5 and the global-routing stage of commit 498d44f. The tree and global routing ran on 8
 threads, detailed routing on 10.
 
 Cause

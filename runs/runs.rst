@@ -100,7 +100,7 @@ file.
      - 0
      - 109,112 router violations; DRC and LVS fail
    * - 8 (08_layer_balance)
-     - cae3e57 (flow 498d44f, branch ``run8``; run 7's placement)
+     - cae3e57 (flow 498d44f; run 7's placement)
      - 24
      - detailed routing, stopped in its second pass
      - 117,801

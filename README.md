@@ -26,7 +26,7 @@ Figures come from the run named in the last column; runs are listed in
 [runs/runs.rst](runs/runs.rst). The layout figures are from run 7 (RTL of
 commit cae3e57, flow of commit 3e50582), which reached a GDS with its
 detailed routing stopped after the first pass, and the routing figures also
-from run 8 (flow of commit 498d44f on branch `run8`), which rebalanced the
+from run 8 (flow of commit 498d44f), which rebalanced the
 routing layers and was stopped in its second detailed-routing pass.
 Sign-off figures are from the whole
 `signoff run signoff/register_cache.toml --record` on commit 3e50582 with
