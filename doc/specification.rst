@@ -506,6 +506,14 @@ through every pin, and each bank moves east by whole sites until its pins lie
 between two M5 tracks, at least 4 nm clear of both. The detailed router found
 no path to pins that had an M5 track along their edge.
 
+Global placement pads every cell by one site on each side, and the cache
+array by two, so that no 5.4 um tile is packed much past 80% cell area.
+Without padding a sixth of the tiles ended over 80% and the detailed router
+left twice as many markers per tile there as elsewhere (run 8 of the run
+records). Global routing keeps back half of M2, 45% of M3, a quarter of M4
+and M5 and a tenth of M6 and M7, because the cells' pin access needs the
+lower layers and the long wires belong on M4 to M7.
+
 Clocks, test and power
 ======================
 
