@@ -161,10 +161,12 @@ It runs the unit tests (`make unit`),
 `signoff run signoff/register_cache.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check (`make xcheck`), the flow through global placement
 (`make place`), the floorplan and scan target check (`make check-floorplan`)
-and the early sign-off on the placed database (`make ci-early`). From a clean
-checkout with an empty HOME it passed 7 of 7 steps in 25 minutes on this
-machine (commit e75318f, beside the whole sign-off run); the commits after it
-change only documents, run records and `signoff/pending`.
+and the early sign-off on the placed database (`make ci-early`). The
+sign-off function checks and the placement run side by side on four threads
+each, and each step's log is printed whole when it ends. From a clean
+checkout with an empty HOME it passed 7 of 7 steps in 18.7 minutes (1,122 s)
+on this machine (commit 5dcc261); the commits after it change only
+documents, run records and `signoff/pending`.
 
 Other targets:
 
