@@ -108,7 +108,7 @@ into ``u_scoreboard.g_group[22].group_cached[2]``. One gate on it
 (``_184920_``, AO221x1) drives 60.6 fF at 514 ps of slew: the incremental
 route after the hold repair gave its net a long wire, after the setup repair
 had left the path met. Only two endpoints miss, by 275.7 ps in all. The
-electrical repair of the timing ECO meets such a net on the extracted
-route.
+timing ECO repairs slew on the extracted route, which would take in this
+net, but it has not run on this design yet.
 
 .. image:: 09_congestion.png
