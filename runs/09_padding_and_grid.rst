@@ -112,3 +112,40 @@ timing ECO repairs slew on the extracted route, which would take in this
 net, but it has not run on this design yet.
 
 .. image:: 09_congestion.png
+
+Detailed routing
+================
+
+Detailed routing ran its first pass only (``DROUTE_END_ITER=0``), since a
+full route would not have ended within the time left for this run::
+
+   [INFO DRT-0199]   Number of violations = 80061.
+   [INFO DRT-0267] cpu time = 09:30:16, elapsed time = 00:59:16, memory = 43656.58 (MB), peak = 45655.70 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - first detailed-routing pass, 10 threads
+     - run 7
+     - run 8
+     - run 9
+   * - violations
+     - 109,112
+     - 84,611
+     - 80,061
+   * - time, memory peak
+     - 50 min, 46 GB
+     - 50 min, 44.7 GB
+     - 59 min, 45.7 GB
+
+Padding took another 5% of the first-pass violations away, much less than
+its effect on the placed density suggested, because the tree and repair
+buffers refilled the gaps. The layer reserve and the padding together leave
+three quarters of run 7's violations. The next run keeps the padding through
+the later legalizations. Beyond that, the wire itself has to shrink: the
+scoreboard's reads and the operand path hold most of it (run 8 of the run
+records).
+
+What failed or was not run: the extracted report of this database, the ECO,
+filler, GDS and sign-off were not run within this run's time, so the stage
+report above is the last timing figure.

@@ -110,3 +110,14 @@ file.
      - -10.0 ps (FF, one scan input)
      - 0
      - 84,611 router violations after the first pass
+   * - 9 (09_padding_and_grid)
+     - cae3e57 (flow edfaee9)
+     - 24
+     - first detailed-routing pass (``DROUTE_END_ITER=0``)
+     - 116,931
+     - 18,352 placed, 19,749 after global routing
+     - -194.9 (global routing, two endpoints)
+     - -0.28
+     - 9.8 ps (FF)
+     - 0
+     - 80,061 router violations after the first pass

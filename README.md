@@ -95,9 +95,13 @@ Open:
   cut the first-pass violations to 84,611. The second pass still ran at
   about 85 minutes, so run 8 was stopped there. One site of padding on each
   side of every cell (commit 92e7dc4) brings the tiles over 80% from 168 to
-  23 on the timing-driven placement and costs no timing. Run 9 carries it
-  together with the new power grid and was taken to global routing; its
-  results are in runs/runs.rst.
+  23 on the timing-driven placement and costs no timing. Run 9 carried it
+  with the new power grid from the floorplan. The tree stage legalizes its
+  buffers without padding and refilled the gaps (148 tiles over 80%, against
+  230 in run 8), and the first detailed-routing pass left 80,061 violations
+  (runs/09_padding_and_grid.rst). Padding and the layer reserve together
+  are therefore not enough: the wire itself has to shrink, or the padding
+  has to hold through the later stages.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
   is still run 7's, taken on the unfinished first-pass wiring. The shorts
   (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
