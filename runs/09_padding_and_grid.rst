@@ -146,6 +146,17 @@ the later legalizations. Beyond that, the wire itself has to shrink: the
 scoreboard's reads and the operand path hold most of it (run 8 of the run
 records).
 
-What failed or was not run: the extracted report of this database, the ECO,
-filler, GDS and sign-off were not run within this run's time, so the stage
-report above is the last timing figure.
+Timing on the first-pass wiring, extracted (``reports/routed.rpt``)::
+
+   setup_wns_ps_SS -301.8
+   setup_tns_ps_SS -8264.5
+   hold_wns_ps_SS 2.9
+   setup_wns_ps_FF 167.4
+   hold_wns_ps_FF -25.8
+
+As in run 7, these figures are taken on detoured first-pass wires and say
+little about the finished route (run 7 read -101.9 ps and -6.4 ps there).
+
+What failed or was not run: the ECO, filler, GDS and sign-off were not run
+within this run's time, and the worst paths of the extracted report were not
+read.

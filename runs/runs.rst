@@ -116,8 +116,8 @@ file.
      - first detailed-routing pass (``DROUTE_END_ITER=0``)
      - 116,931
      - 18,352 placed, 19,749 after global routing
-     - -194.9 (global routing, two endpoints)
-     - -0.28
-     - 9.8 ps (FF)
+     - -301.8 (extracted, first pass)
+     - -8.26
+     - -25.8 ps (FF, first pass)
      - 0
      - 80,061 router violations after the first pass
