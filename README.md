@@ -27,7 +27,9 @@ Figures come from the run named in the last column; runs are listed in
 commit cae3e57, flow of commit 3e50582), which reached a GDS with its
 detailed routing stopped after the first pass, and the routing figures also
 from run 8 (flow of commit 498d44f), which rebalanced the
-routing layers and was stopped in its second detailed-routing pass.
+routing layers and was stopped in its second detailed-routing pass, and run
+9 (flow of commit edfaee9), which added placement padding and the new power
+grid and ran the first detailed-routing pass only.
 Sign-off figures are from the whole
 `signoff run signoff/register_cache.toml --record` on commit 3e50582 with
 run 7's build (the `signoff` column). Nothing is signed off: that run fails
@@ -58,7 +60,7 @@ figure and cause in `signoff/pending`.
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 63%, M3 77%, M6 37%, M7 42% of the adjusted capacity) | run 8 |
-| detailed routing | clean | 84,611 violations after the first pass (run 7: 109,112); stopped in the second pass | run 8 |
+| detailed routing | clean | 80,061 violations after the first pass (run 8: 84,611, run 7: 109,112); no run has finished its route | run 9 |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
 | DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
