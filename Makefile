@@ -204,11 +204,12 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 check-floorplan: $(BUILD)/placed.odb
 	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must reject a copy with bank 2 turned and iq_hit[0] moved east
+# The check must reject a copy with bank 2 turned, bank 6 off its tracks and iq_hit[0] moved east
 check-floorplan-fault: $(BUILD)/placed.odb
 	$(OPENROAD) -log $(BUILD)/logs/floorplan_fault.log scripts/floorplan_fault.tcl
 	! env CHECK_DB=$(BUILD)/faulty.odb $(OPENROAD) -log $(BUILD)/logs/check_faulty.log scripts/check_floorplan.tcl
 	grep '^FAIL bank_2 ' $(BUILD)/logs/check_faulty.log
+	grep '^FAIL bank_6 .*pins on M4 tracks 0' $(BUILD)/logs/check_faulty.log
 	grep '^FAIL pins_west ' $(BUILD)/logs/check_faulty.log
 	grep '^FAIL pins_east ' $(BUILD)/logs/check_faulty.log
 	@echo "check-floorplan-fault: the faulty copy was rejected"

@@ -500,11 +500,18 @@ M4 and an obstruction over M1 to M4. A row of four with its channels takes
 4 x (8.36 + 8) = 65.4 um, so a row from x = 35 um ends near 100 um and leaves
 more than 15 um of the east edge clear.
 
-The pins are 24 nm squares on a 96 nm pitch, and the bank positions follow
-the tracks. A row moves by whole placement rows until an M4 track runs
-through every pin, and each bank moves east by whole sites until its pins lie
-between two M5 tracks, at least 4 nm clear of both. The detailed router found
-no path to pins that had an M5 track along their edge.
+The pins are 24 nm squares on a 96 nm pitch, as tall as an M4 wire, and the
+bank positions follow the tracks. Each row sits off the placement-row grid by
+the few nanometres that put an M4 track through the middle of every pin, and
+each bank moves east by whole sites until its pins lie between two M5 tracks,
+at least 4 nm clear of both. A track through the middle lets the router leave
+each pin on M4 along the track. With the tracks 6 nm off the middle, as in
+run 10, the access wire overhung the pin and broke the M4 rectangles-only and
+end-of-line rules, and the router fell back to vias up to M5. The detailed
+router cleaned every other part of the block and stalled on 8,404 violations,
+all at the banks' pins. The detailed router also found no path to pins that
+had an M5 track along their edge. The rows under the banks are cut with a
+1 um halo, so the offset costs no site.
 
 Global placement pads every cell by one site on each side, and the cache
 array by two, so that no 5.4 um tile is packed much past 80% cell area.

@@ -44,23 +44,25 @@ proc snap_up {value origin pitch} {
   return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
 }
 
-# True when an M4 track runs through every signal pin of the bank, 4 nm clear of its edges
-proc pins_on_track {inst} {
+# Distance from the middle of each signal pin of the bank up to the next M4
+# track, or -1 when the pins disagree
+proc pin_track_offset {inst} {
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
   lassign [lrange [$grid getGridY] 0 1] origin next
   set pitch [expr {$next - $origin}]
-  set clear [ord::microns_to_dbu 0.004]
+  set offsets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
-    set track [expr {$origin + (([$box yMin] - $origin + $pitch - 1) / $pitch) * $pitch}]
-    if {$track - [$box yMin] < $clear || [$box yMax] - $track < $clear} {
-      return 0
-    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set offsets [expr {($pitch - ($middle - $origin) % $pitch) % $pitch}] 1
   }
-  return 1
+  if {[dict size $offsets] != 1} {
+    return -1
+  }
+  return [dict keys $offsets]
 }
 
 # True when every signal pin lies between two M5 tracks, at least 4 nm clear
@@ -89,38 +91,52 @@ set row_length [expr {4 * ($channel + $macro_width + $site_width)}]
 set row_start [expr {min($row_start, $core_east - $core_west - $east_clearance - $row_length)}]
 puts [format "macro rows start %.2f um from the west core edge" $row_start]
 
-# The banks' M4 pins are 24 nm tall on a 48 nm track pitch, and a position on
-# the row grid can leave them between tracks. A row of banks then moves inwards
-# by whole placement rows until a track runs through every pin.
+# The banks' M4 pins are 24 nm squares on a 96 nm pitch, as tall as an M4
+# wire, and an M4 track must run through their middle. A track a few
+# nanometres off the middle leaves the router's access wire overhanging the
+# pin, which breaks the rectangles-only and end-of-line rules of M4 and M5: in
+# run 10 the detailed router cleaned every other part of the block in four
+# passes and stalled on 8,404 such violations at the banks' pins. Each row
+# therefore moves off the placement-row grid by the few nanometres that put
+# the pins' middles on tracks (north down, south up). The rows under the
+# banks are cut with a 1 um halo, so the shift costs no placement site.
+set m4_pitch [ord::microns_to_dbu 0.048]
 set channel_boxes {}
-foreach {row first orientation y step} [list north 0 R0 $north_y -$row_height south 4 MX $south_y $row_height] {
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    set channel_west [snap_up [expr {$core_west + $row_start}] $core_west $site_width]
-    set boxes {}
-    for {set bank $first} {$bank < $first + 4} {incr bank} {
-      set x [snap_up [expr {$channel_west + $channel}] $core_west $site_width]
-      set inst [dict get $banks $bank]
-      $inst setPlacementStatus PLACED
-      $inst setOrient $orientation
-      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-      for {set shift 0} {$shift < 8 && ![pins_between_m5_tracks $inst]} {incr shift} {
-        set x [expr {$x + $site_width}]
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+foreach {row first orientation y} [list north 0 R0 $north_y south 4 MX $south_y] {
+  set channel_west [snap_up [expr {$core_west + $row_start}] $core_west $site_width]
+  set y_dbu [ord::microns_to_dbu $y]
+  set boxes {}
+  for {set bank $first} {$bank < $first + 4} {incr bank} {
+    set x [snap_up [expr {$channel_west + $channel}] $core_west $site_width]
+    set inst [dict get $banks $bank]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $x] $y_dbu
+    if {$bank == $first} {
+      set offset [pin_track_offset $inst]
+      if {$offset < 0} {
+        error "the pins of bank $bank are not on one M4 track pitch"
       }
-      if {![pins_between_m5_tracks $inst]} {
-        error "no position within 8 sites puts the pins of bank $bank between M5 tracks"
+      if {$row eq "north"} {
+        set y_dbu [expr {$y_dbu - ($m4_pitch - $offset) % $m4_pitch}]
+      } else {
+        set y_dbu [expr {$y_dbu + $offset}]
       }
-      $inst setPlacementStatus FIRM
-      lappend boxes [list $row $channel_west $x $y]
-      set channel_west [expr {$x + $macro_width}]
+      $inst setLocation [ord::microns_to_dbu $x] $y_dbu
     }
-    if {[pins_on_track [dict get $banks $first]]} {
-      break
+    for {set shift 0} {$shift < 8 && ![pins_between_m5_tracks $inst]} {incr shift} {
+      set x [expr {$x + $site_width}]
+      $inst setLocation [ord::microns_to_dbu $x] $y_dbu
     }
-    set y [expr {$y + $step}]
-  }
-  if {$attempt == 8} {
-    error "no row position puts the pins of the $row banks on M4 tracks"
+    if {![pins_between_m5_tracks $inst]} {
+      error "no position within 8 sites puts the pins of bank $bank between M5 tracks"
+    }
+    if {[pin_track_offset $inst] != 0} {
+      error "the pins of bank $bank are off the middle of the M4 tracks"
+    }
+    $inst setPlacementStatus FIRM
+    lappend boxes [list $row $channel_west $x [ord::dbu_to_microns $y_dbu]]
+    set channel_west [expr {$x + $macro_width}]
   }
   lappend channel_boxes {*}$boxes
   if {$core_east - $channel_west < $east_clearance} {

@@ -37,7 +37,6 @@ set core_east [um [$core xMax]]
 set core_south [um [$core yMin]]
 set core_north [um [$core yMax]]
 set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
-set row_height 0.27
 set site_width 0.054
 
 # Utilization and outline
@@ -65,7 +64,7 @@ result outline_aspect [expr {abs($aspect - 1.4) <= 0.02}] \
   [format "core %.2f x %.2f um, height:width %.3f" [expr {$core_east - $core_west}] \
     [expr {$core_north - $core_south}] $aspect]
 
-# Banks: two rows, north R0 and south MX, within the 1 um halo of the core edge, on the grids
+# Banks: two rows, north R0 and south MX, within 1 um of the core edge, pins on M4 tracks
 set banks {}
 foreach inst $macros {
   if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> bank]
@@ -77,6 +76,9 @@ result bank_count [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7
   "[llength $macros] macros, banks [lsort -integer [dict keys $banks]]"
 
 set grid [$tech getManufacturingGrid]
+set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
+lassign [lrange [$m4_tracks getGridY] 0 1] m4_origin m4_next
+set m4_pitch [expr {$m4_next - $m4_origin}]
 dict for {bank inst} $banks {
   set box [$inst getBBox]
   set west [um [$box xMin]]
@@ -89,14 +91,22 @@ dict for {bank inst} $banks {
     set want MX
     set flush [expr {$south >= $core_south && $south - $core_south < 1.0}]
   }
-  set on_rows [expr {abs(fmod($south - $core_south + 1e-6, $row_height)) < 2e-6}]
+  set on_tracks 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin [$iterm getBBox]
+      if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+        set on_tracks 0
+      }
+    }
+  }
   set on_sites [expr {abs(fmod($west - $core_west + 1e-6, $site_width)) < 2e-6}]
   set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
   set status [$inst getPlacementStatus]
-  result "bank_$bank" [expr {[$inst getOrient] eq $want && $flush && $on_rows && $on_sites && $on_grid
+  result "bank_$bank" [expr {[$inst getOrient] eq $want && $flush && $on_tracks && $on_sites && $on_grid
                              && $status in {FIRM LOCKED COVER}}] \
-    [format "%s at (%.3f, %.3f) %s, flush %d, row grid %d, site grid %d" [$inst getOrient] $west $south $status \
-      $flush $on_rows $on_sites]
+    [format "%s at (%.3f, %.3f) %s, flush %d, pins on M4 tracks %d, site grid %d" [$inst getOrient] $west $south \
+      $status $flush $on_tracks $on_sites]
 }
 
 # Channels: 8 um west of each bank free of macros and under a soft blockage,

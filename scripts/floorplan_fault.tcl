@@ -1,4 +1,5 @@
-# Faulty copy of the placed block for the floorplan check: bank 2 turned, iq_hit[0] moved east
+# Faulty copy of the placed block for the floorplan check: bank 2 turned, bank 6 off its tracks,
+# iq_hit[0] moved east
 
 set build $::env(FLOW_BUILD)
 read_db $build/placed.odb
@@ -8,6 +9,12 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_bank\\?\[2\\?\]\.} [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R180
+    $inst setPlacementStatus FIRM
+  }
+  if {[regexp {^g_bank\\?\[6\\?\]\.u_bank\.u_sram\.u_macro$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + [ord::microns_to_dbu 0.006]}]
     $inst setPlacementStatus FIRM
   }
 }
