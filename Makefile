@@ -132,7 +132,7 @@ $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	STAGE=routed $(OPENROAD) -log $(BUILD)/logs/routed_report.log flow/stage_report.tcl
 
 # Timing ECO on the routed database
-ECO_SCRIPTS = flow/setup.tcl flow/eco.tcl
+ECO_SCRIPTS = flow/setup.tcl flow/eco.tcl flow/route_changed.tcl
 
 eco: $(BUILD)/eco.odb
 

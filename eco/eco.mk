@@ -12,7 +12,7 @@ KIT := $(KIT_BUILD)/kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 KIT_OPENROAD = env FLOW_BUILD=$(KIT_BUILD) FLOW_SDC=$(SDC) NUM_CORES=$(KIT_CORES) KIT_DIR=$(KIT) \
-	KIT_START=$(KIT_START) KIT_SPEF=$(KIT_BUILD)/start.spef KIT_ECO_ROUTE=$(KIT_ECO_ROUTE) \
+	KIT_START=$(KIT_START) KIT_SPEF=$(KIT_BUILD)/start.spef KIT_ECO_ROUTE=$(KIT_ECO_ROUTE) DROUTE_END_ITER=64 \
 	PLATFORM_DIR=$(PLATFORM) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit -threads $(KIT_CORES)
 
@@ -63,7 +63,7 @@ $(KIT_BUILD)/reports/start.rpt: $(KIT_BUILD)/start.spef
 KIT_ECO_DB = $(if $(filter 0,$(KIT_ECO_ROUTE)),$(KIT_BUILD)/kit_grt.odb,$(KIT_BUILD)/eco.odb)
 
 $(KIT_BUILD)/eco.stamp: $(KIT_BUILD)/start.spef FORCE
-	@flow/stamp.sh $@ $(KIT_START) $(KIT_BUILD)/start.spef $(KIT)/capacitance.log flow/setup.tcl flow/kit_update.tcl \
+	@flow/stamp.sh $@ $(KIT_START) $(KIT_BUILD)/start.spef $(KIT)/capacitance.log flow/setup.tcl flow/kit_update.tcl flow/route_changed.tcl \
 	  $(SDC_FILES) -- "KIT_ECO_ROUTE=$(KIT_ECO_ROUTE)" "KIT_CORES=$(KIT_CORES)" "$(TOOL_VERSIONS)"
 
 $(KIT_ECO_DB): $(KIT_BUILD)/eco.stamp

@@ -97,11 +97,12 @@ global_connect
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Detailed routing of the touched nets, with one round of antenna repair
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+source [file dirname [info script]]/route_changed.tcl
+route_changed $build/reports/eco_drc.rpt
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  route_changed $build/reports/eco_drc.rpt
   check_antennas -report_file $build/reports/eco_antennas.rpt
 }
 if {![design_is_routed]} {

@@ -201,40 +201,12 @@ if {!$::env(KIT_ECO_ROUTE)} {
 }
 
 # Detailed routing of the rewired nets
-# A routed block can stop the router with DRT-1231 (a pin without an access
-# point) on a net that the repair did not touch. Such a net loses its wires
-# too, and the router starts again.
-proc route_changed {} {
-  for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $::build/reports/kit_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    if {$round == 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set nets {}
-    foreach word [regexp -all -inline {\S+} $message] {
-      set iterm [[ord::get_db_block] findITerm [string trim $word "(),."]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if {$nets eq {}} {
-      error "DRT-1231 names no pin: $message"
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "kit_update: DRT-1231, [llength $nets] more nets rerouted"
-  }
-}
-route_changed
+source [file dirname [info script]]/route_changed.tcl
+route_changed $build/reports/kit_eco_drc.rpt
 set antennas [check_antennas -report_file $build/reports/kit_eco_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -iterations 3
-  route_changed
+  route_changed $build/reports/kit_eco_drc.rpt
   check_antennas -report_file $build/reports/kit_eco_antennas.rpt
 }
 if {![design_is_routed]} {
