@@ -121,3 +121,14 @@ file.
      - -25.8 ps (FF, first pass)
      - 0
      - 80,061 router violations after the first pass
+   * - 10 (10_full_route)
+     - cae3e57 (flow edfaee9; run 9's global routing)
+     - 24
+     - detailed routing to the seventh pass, stopped
+     - 116,931
+     - 19,749 after global routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 8,404 router violations after the seventh pass, all but two at the banks' pins

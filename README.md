@@ -27,9 +27,10 @@ Figures come from the run named in the last column; runs are listed in
 commit cae3e57, flow of commit 3e50582), which reached a GDS with its
 detailed routing stopped after the first pass, and the routing figures also
 from run 8 (flow of commit 498d44f), which rebalanced the
-routing layers and was stopped in its second detailed-routing pass, and run
+routing layers and was stopped in its second detailed-routing pass, run
 9 (flow of commit edfaee9), which added placement padding and the new power
-grid and ran the first detailed-routing pass only.
+grid and ran the first detailed-routing pass only, and run 10, which took
+run 9's global routing through seven detailed-routing passes.
 Sign-off figures are from the whole
 `signoff run signoff/register_cache.toml --record` on commit 3e50582 with
 run 7's build (the `signoff` column). Nothing is signed off: that run fails
@@ -60,7 +61,7 @@ figure and cause in `signoff/pending`.
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 63%, M3 77%, M6 37%, M7 42% of the adjusted capacity) | run 8 |
-| detailed routing | clean | 80,061 violations after the first pass (run 8: 84,611, run 7: 109,112); no run has finished its route | run 9 |
+| detailed routing | clean | 80,061 violations after the first pass, 9,290 after the fourth, 8,404 after the seventh, all but two at the banks' pins; stopped there | run 10 |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
 | DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
@@ -88,22 +89,21 @@ faulty copy (`make signoff-checks-fault`).
 
 Open:
 
-* Detailed routing does not finish. Run 7's first pass left 109,112
-  violations. The wiring of that run, measured by unit and layer, has no
-  single dominant structure, but puts a third of all wire on M3, and a sixth
-  of the 5.4 um tiles hold over 80% cell area, where the router left twice
-  as many markers per tile (runs/08_layer_balance.rst). Run 8 held back half
-  of M2 and M3 in global routing, which moved the long wires to M4 to M7 and
-  cut the first-pass violations to 84,611. The second pass still ran at
-  about 85 minutes, so run 8 was stopped there. One site of padding on each
-  side of every cell (commit 92e7dc4) brings the tiles over 80% from 168 to
-  23 on the timing-driven placement and costs no timing. Run 9 carried it
-  with the new power grid from the floorplan. The tree stage legalizes its
-  buffers without padding and refilled the gaps (148 tiles over 80%, against
-  230 in run 8), and the first detailed-routing pass left 80,061 violations
-  (runs/09_padding_and_grid.rst). Padding and the layer reserve together
-  are therefore not enough: the wire itself has to shrink, or the padding
-  has to hold through the later stages.
+* Detailed routing does not finish yet. Run 7's first pass left 109,112
+  violations, and the wiring of that run, measured by unit and layer, has no
+  single dominant structure (runs/08_layer_balance.rst). Holding back half
+  of M2 and M3 in global routing (run 8) and padding every cell by one site
+  (run 9) took the first pass to 80,061. Run 10 then routed run 9's global
+  routing to the default limit (runs/10_full_route.rst): the count fell to
+  9,290 after the fourth pass and the rest of the block was clean, but the
+  last 8,404 violations, all at the banks' pins, did not fall further. The
+  M4 tracks ran 6 nm off the middle of the banks' 24 nm pins, so the router
+  could reach them only by vias to M5. With the tracks through the middle
+  (commit 23152c6), the pin-access step finds planar access for every pin,
+  and on the banks' nets alone the first pass left 242 violations against
+  8,158. Run 11 takes the flow from the floorplan with that fix; its
+  detailed routing needs about four hours and 48 GB with swap on this
+  machine.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
   is still run 7's, taken on the unfinished first-pass wiring. The shorts
   (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
@@ -217,7 +217,10 @@ filler and GDS one minute, and the whole `signoff run` 67 minutes with 8
 cores. In run 8, with M2 and M3 held back, global routing took 61 minutes
 (half an hour of it in setup repair) and the first detailed-routing pass
 again 50 minutes on 10 threads, at a peak of 44.7 GB; the machine has 47 GB,
-so nothing large can run beside the detailed router.
+so nothing large can run beside the detailed router. In run 10, on 12
+threads, the first three detailed-routing passes took 51, 66 and 59 minutes
+at a peak of 47.8 GB with about 6.5 GB in swap, and each later pass, which
+reroutes only the areas with markers, 35 minutes and then a few.
 
 ## Layout of the repository
 
