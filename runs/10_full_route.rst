@@ -94,7 +94,8 @@ bank moved down 6 nm and each south bank up 8 nm, which puts an M4 track
 through the middle of every pin, it found 416 planar access points and no via
 access point. The first detailed-routing pass of those nets, on 2 threads,
 left 8,158 violations with the banks where they were and 242 with the banks
-moved.
+moved, and the moved banks' nets were clean after the fourth pass (242, 18,
+15, 0).
 
 The fix is in the floorplan (commit 23152c6): each row of banks moves off
 the row grid by the few nanometres that centre its pins on the M4 tracks,

@@ -100,8 +100,8 @@ Open:
   M4 tracks ran 6 nm off the middle of the banks' 24 nm pins, so the router
   could reach them only by vias to M5. With the tracks through the middle
   (commit 23152c6), the pin-access step finds planar access for every pin,
-  and on the banks' nets alone the first pass left 242 violations against
-  8,158. Run 11 takes the flow from the floorplan with that fix; its
+  and the banks' nets alone routed clean in four passes (the first left 242
+  violations, against 8,158 with the banks where they were). Run 11 takes the flow from the floorplan with that fix; its
   detailed routing needs about four hours and 48 GB with swap on this
   machine.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
