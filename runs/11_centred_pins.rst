@@ -48,5 +48,42 @@ and routed with none::
    Total          5354906       2955946           55.20%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 2046508 um
 
-The setup repair at global routing started from -55 ps at SS on 493
-endpoints.
+.. list-table::
+   :header-rows: 1
+
+   * - global routing
+     - run 9
+     - run 11
+   * - extra rounds to remove overflow
+     - 28
+     - 17
+   * - wire length
+     - 2,093,309 um
+     - 2,046,508 um
+   * - setup WNS at SS before repair
+     - -414.0 ps
+     - -275.1 ps
+   * - stage report: setup WNS, TNS at SS
+     - -194.9 ps, -275.7 ps
+     - -79.8 ps, -1,798.6 ps
+   * - stage report: hold WNS at SS, FF
+     - 11.5 ps, 9.8 ps
+     - -4.8 ps, -27.7 ps
+   * - hold buffers of the stage
+     - 1,306
+     - 56
+   * - cells, utilization
+     - 127,033, 56.13%
+     - 127,096, 56.04%
+
+The stage report's setup misses fall on 40 endpoints at SS. 25 of them are
+the enables of the overflow entries' clock gates on buses 1 and 2 (-79.8 to
+-23.2 ps), the class that the tree clocks about 200 ps ahead of its launching
+flops. The others are three dead-write counter bits (-54.0 to -38.4 ps), ten
+miss-queue entry rows of bank 4 (-21.6 to -17.3 ps) and two scoreboard bits
+of group 1 (-30.1 and -23.0 ps). The repair at global routing stopped on the
+clock-gate enables (RSZ-0062). Hold misses at FF are on the scan paths.
+
+Detailed routing of run 11 was started at the end of the session that built
+it and could not finish within that session. The build (floorplan to global
+routing, with stamps) stands ready for ``make route``.

@@ -132,3 +132,14 @@ file.
      - not extracted
      - 0
      - 8,404 router violations after the seventh pass, all but two at the banks' pins
+   * - 11 (11_centred_pins)
+     - cae3e57 (flow 23152c6)
+     - 24
+     - global routing
+     - 116,545
+     - 18,309 placed, 19,715 after global routing
+     - -79.8 (global routing)
+     - -1.80
+     - -27.7 ps (FF, global routing)
+     - 0
+     - not run

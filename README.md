@@ -101,9 +101,10 @@ Open:
   could reach them only by vias to M5. With the tracks through the middle
   (commit 23152c6), the pin-access step finds planar access for every pin,
   and the banks' nets alone routed clean in four passes (the first left 242
-  violations, against 8,158 with the banks where they were). Run 11 takes the flow from the floorplan with that fix; its
-  detailed routing needs about four hours and 48 GB with swap on this
-  machine.
+  violations, against 8,158 with the banks where they were). Run 11 took the flow from the floorplan to global routing with that fix
+  (runs/11_centred_pins.rst): no overflow after 17 extra rounds and 2.05 m
+  of wire. Its build stands ready for `make route`, which needs about four
+  hours and 48 GB with swap on this machine.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
   is still run 7's, taken on the unfinished first-pass wiring. The shorts
   (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
@@ -126,8 +127,10 @@ Open:
   since the bank channels hold no rows.
 * The enables of the overflow entries' clock gates are clocked about 200 ps
   ahead of the flops that drive them. Repair met them at global routing in
-  runs 7 and 8; the lasting fix (an enable ready a cycle earlier, or gates
-  clocked later) is not made.
+  runs 7 and 8, but not in run 9 (-20.9 ps) or run 11, where they are 25 of
+  the 40 setup misses at SS after global routing (down to -79.8 ps). The
+  lasting fix (an enable ready a cycle earlier, or gates clocked later) is
+  not made.
 * Two mutants survive, an AHB read-data select and the reset of the victim
   registers in `replacement`. Neither can show at the ports of a legal
   transfer sequence (doc/verification.rst). Two bench runs were added that
