@@ -54,13 +54,13 @@ figure and cause in `signoff/pending`.
 | utilization, routed | at most 70% | 55.91% | run 7, `make signoff-checks` |
 | SLVT cells | at most 28% | 13.5% (17,259 of 127,458) | same |
 | setup at SS, func, placed | WNS no worse than -57 ps | -6.0 ps (TNS -24.8 ps) | run 7 |
-| setup at SS after the tree, after global routing | met at sign-off | -9.3 ps, +2.3 ps | run 7 |
+| setup at SS after the tree, after global routing | met at sign-off | -35.8 ps, -79.8 ps (40 endpoints, 25 of them overflow clock-gate enables) | run 11 |
 | setup, every mode and corner, extracted | no negative slack | -101.9 ps at SS (func), 490 endpoints | signoff `slack` |
 | hold, every mode and corner, extracted | no negative slack | -7.6 ps at FF, one endpoint (`scan_in[14]`) | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
-| global routing overflow | none | 0, with M2 and M3 held back by half (M2 63%, M3 77%, M6 37%, M7 42% of the adjusted capacity) | run 8 |
+| global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M6 38%, M7 39% of the adjusted capacity) | run 11 |
 | detailed routing | clean | 80,061 violations after the first pass, 9,290 after the fourth, 8,404 after the seventh, all but two at the banks' pins; stopped there | run 10 |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
 | DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
