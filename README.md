@@ -53,7 +53,7 @@ figure and cause in `signoff/pending`.
 | outline | 1.4:1, long edges west and east | core 166.320 x 233.010 um, die 170.640 x 237.330 um | run 7 |
 | utilization, routed | at most 70% | 55.91% | run 7, `make signoff-checks` |
 | SLVT cells | at most 28% | 13.5% (17,259 of 127,458) | same |
-| setup at SS, func, placed | WNS no worse than -57 ps | -6.0 ps (TNS -24.8 ps) | run 7 |
+| setup at SS, func, placed | WNS no worse than -57 ps | -4.7 ps (TNS -21.8 ps) | run 11 |
 | setup at SS after the tree, after global routing | met at sign-off | -35.8 ps, -79.8 ps (40 endpoints, 25 of them overflow clock-gate enables) | run 11 |
 | setup, every mode and corner, extracted | no negative slack | -101.9 ps at SS (func), 490 endpoints | signoff `slack` |
 | hold, every mode and corner, extracted | no negative slack | -7.6 ps at FF, one endpoint (`scan_in[14]`) | same |
