@@ -84,6 +84,5 @@ miss-queue entry rows of bank 4 (-21.6 to -17.3 ps) and two scoreboard bits
 of group 1 (-30.1 and -23.0 ps). The repair at global routing stopped on the
 clock-gate enables (RSZ-0062). Hold misses at FF are on the scan paths.
 
-Detailed routing of run 11 was started at the end of the session that built
-it and could not finish within that session. The build (floorplan to global
+Detailed routing of run 11 has not finished. The build (floorplan to global
 routing, with stamps) stands ready for ``make route``.
