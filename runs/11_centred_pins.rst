@@ -84,5 +84,26 @@ miss-queue entry rows of bank 4 (-21.6 to -17.3 ps) and two scoreboard bits
 of group 1 (-30.1 and -23.0 ps). The repair at global routing stopped on the
 clock-gate enables (RSZ-0062). Hold misses at FF are on the scan paths.
 
-Detailed routing of run 11 has not finished. The build (floorplan to global
-routing, with stamps) stands ready for ``make route``.
+Detailed routing
+================
+
+The first detailed-routing pass, on 12 threads, left 69,417 violations in
+43 minutes, against 80,061 in 51 minutes in run 10. The markers that run 10
+left at the banks' pins are gone from the count: on M5 the end-of-line
+keep-out markers fell from 4,068 to 837, M4 has no rectangles-only marker
+left (344 in run 10), and V4 cut spacing fell from 2,300 to 1,429. The
+router peaked at 46.2 GB. The run was stopped after that pass, since the
+whole route needs about four hours, and no routed database was written. The
+build (floorplan to global routing, with stamps) stands ready for
+``make route``.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 69417.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    878      0   1429      0    167      0    159      0
+   EOL                  0   3614      0    495      0    723      0    161      0     38      0     14
+   Metal Spacing     1325   1234      0   3108      0   1717      0   1014      0    176      0    104
+   Recheck             27   7437      0   5523      0   2736      0    902      0    234      0     41
+   Short                0   3234    108   1030     36   1461    138   1079     29    423     14    216
+   eolKeepOut           0  22143      0   1741      0   3474      0    837      0    153      0     45

@@ -135,11 +135,11 @@ file.
    * - 11 (11_centred_pins)
      - cae3e57 (flow 23152c6)
      - 24
-     - global routing
+     - first detailed-routing pass
      - 116,545
      - 18,309 placed, 19,715 after global routing
      - -79.8 (global routing)
      - -1.80
      - -27.7 ps (FF, global routing)
      - 0
-     - not run
+     - 69,417 router violations after the first pass, stopped there

@@ -101,10 +101,12 @@ Open:
   could reach them only by vias to M5. With the tracks through the middle
   (commit 23152c6), the pin-access step finds planar access for every pin,
   and the banks' nets alone routed clean in four passes (the first left 242
-  violations, against 8,158 with the banks where they were). Run 11 took the flow from the floorplan to global routing with that fix
-  (runs/11_centred_pins.rst): no overflow after 17 extra rounds and 2.05 m
-  of wire. Its build stands ready for `make route`, which needs about four
-  hours and 48 GB with swap on this machine.
+  violations, against 8,158 with the banks where they were). Run 11 took the flow from the floorplan with that fix
+  (runs/11_centred_pins.rst): no overflow in global routing after 17 extra
+  rounds, 2.05 m of wire, and 69,417 violations after the first
+  detailed-routing pass (run 10: 80,061), with the banks' pin markers gone.
+  It was stopped there; its build stands ready for `make route`, which
+  needs about four hours and 48 GB with swap on this machine.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
   is still run 7's, taken on the unfinished first-pass wiring. The shorts
   (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
