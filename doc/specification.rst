@@ -423,8 +423,13 @@ Resets
 
 ``rst_n`` and ``hresetn`` are asynchronous at the port. Each is synchronized in
 its own domain by two flops and then applied synchronously, two edges after the
-pin changes; ``test_mode`` bypasses the synchronizers. The synchronized reset
-is ORed into every clock-gate enable, so gated state clears too.
+pin changes; ``test_mode`` bypasses the synchronizers. Where gated registers
+have a reset value (the scoreboard groups, CONTROL and the core's copy of the
+mode bits), the synchronized reset is ORed into their clock-gate enable, so
+they clear too. The other gated registers hold data only (cache entries, CAM
+tags, write-buffer slots, overflow entries, the banks' write and fill
+registers, the counter snapshots)
+and have no reset, since the valid bits that qualify them clear.
 
 While the core is in reset every valid bit clears (window, pipeline, CAM, miss
 queues, reads, fills, write buffers, overflow queues), ready and cached take
