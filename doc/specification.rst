@@ -428,8 +428,8 @@ have a reset value (the scoreboard groups, CONTROL and the core's copy of the
 mode bits), the synchronized reset is ORed into their clock-gate enable, so
 they clear too. The other gated registers hold data only (cache entries, CAM
 tags, write-buffer slots, overflow entries, the banks' write and fill
-registers, the counter snapshots)
-and have no reset, since the valid bits that qualify them clear.
+registers, the counter snapshots) and have no reset, since the valid bits that
+qualify them clear.
 
 While the core is in reset every valid bit clears (window, pipeline, CAM, miss
 queues, reads, fills, write buffers, overflow queues), ready and cached take
