@@ -143,3 +143,14 @@ file.
      - -27.7 ps (FF, global routing)
      - 0
      - 69,417 router violations after the first pass, stopped there
+   * - 12 (12_routed)
+     - cae3e57 (flow 23152c6; run 11's global routing)
+     - 24
+     - detailed routing to the end (eight passes)
+     - 116,545
+     - 19,715 routed
+     - -141.6 (routed, extracted)
+     - -13.5
+     - -24.9 ps (FF, routed)
+     - 0
+     - 0 router violations after the eighth pass

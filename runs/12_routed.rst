@@ -1,0 +1,130 @@
+==========================================
+Run 12: run 11's global routing, routed clean
+==========================================
+
+Run 12 is the detailed route of run 11's global-routing database (flow of
+commit 23152c6, RTL cae3e57), at the default limit of 64 passes
+(``make route NUM_CORES=12``). During the first two passes, function checks
+of another branch (Verilator and Yosys, two threads) ran beside it.
+
+Detailed routing
+================
+
+The route ended with no violation after the eighth pass, in 4 h 18 min on 12
+threads. The router peaked at 47.7 GB resident, with up to 8 GB in swap
+(the 24 GB swap file). The checks after it found no antenna violation and no
+unrouted net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - run 10 (run 9's global routing)
+     - run 12
+     - time, run 12
+   * - 1
+     - 80,061
+     - 69,417
+     - 43 min
+   * - 2
+     - 25,117
+     - 15,331
+     - 74 min
+   * - 3
+     - 23,219
+     - 13,983
+     - 74 min
+   * - 4
+     - 9,290
+     - 564
+     - 45 min
+   * - 5
+     - 8,521
+     - 15
+     - 11 min
+   * - 6, 7
+     - 8,431, 8,404
+     - 6, 6
+     - 2 min each
+   * - 8
+     - stopped
+     - 0
+     - 9 min
+
+The six markers left after the sixth and seventh passes were two M4
+spacings between the gated clock root of scoreboard group 57 and a VDD via
+landing on M4, and one end-of-line group on M2 between two signal nets. The
+eighth pass (the first of the router's stubborn-tile passes) cleared them.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 564.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V6
+   CutSpcTbl            0      0      0      0     19      0      5      0      1
+   EOL                  0     27      0      4      0      4      0      0      0
+   Metal Spacing        3     15      0     79      0     23      0      4      0
+   Recheck              2     17      0     28      0      5      0      0      0
+   Short                0     38      1     25      2      9      0      1      0
+   eolKeepOut           0    192      0     22      0     38      0      0      0
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1716230 um.
+   Total number of vias = 2014798.
+   [INFO DRT-0267] cpu time = 47:34:10, elapsed time = 04:18:15, memory = 41738.86 (MB), peak = 47709.36 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The wire by layer is M2 206,272 um, M3 427,085 um, M4 343,051 um, M5
+348,039 um, M6 183,146 um and M7 208,635 um, 1.72 m in all against 2.05 m
+of global routes. The banks' centred pins (commit 23152c6) are the change
+that made the difference to run 10: no marker of the later passes lay at a
+bank pin.
+
+Timing on the routed database
+=============================
+
+The stage report (``flow/stage_report.tcl``) extracts the routed database
+with the kit's rules and times it at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - after global routing (run 11)
+     - routed
+   * - setup WNS, TNS at SS
+     - -79.8 ps, -1,798.6 ps
+     - -141.6 ps, -13,517.3 ps
+   * - setup WNS at FF
+     - met
+     - +297.0 ps
+   * - hold WNS, TNS at SS
+     - -4.8 ps
+     - -13.7 ps, -21.2 ps
+   * - hold WNS, TNS at FF
+     - -27.7 ps
+     - -24.9 ps, -75.5 ps
+   * - cells, utilization
+     - 127,096, 56.04%
+     - 127,096, 56.04%
+
+The 40 worst setup endpoints at SS are, in order of slack:
+
+* the overflow-entry clock-gate enables of bus 2 (-141.6 to -121.9 ps) and
+  bus 1 (-71.7 to -54.5 ps), with one of bus 0 (-53.0 ps);
+* the dead-write increment (-125.5 to -110.0 ps);
+* the tail and count flops of bus 2's overflow queue (-61.3 to -58.2 ps),
+  which end the same push decision as the gate enables;
+* miss-queue rows of bank 0 and bank 5, scoreboard bits of groups 41 and 51,
+  and one operand bit of the bypass (``t3_value[107]``, -60.5 ps), all
+  between -60.5 and -52.8 ps.
+
+The worst path starts at ``u_source_stage.fr1_tag[17]`` (clocked at
+470.9 ps), runs through the free compare of bus 2's queue, its feed and its
+push decision, and reaches the enable of ``g_bus[2].g_entry[7]``'s gate
+(clocked at 268.8 ps) at 1,464.3 ps. Two stages of it drive long wires
+(25.1 fF at 94.1 ps and 6.7 fF at 91.2 ps), so the push logic of bus 2 is
+spread out in the placement. The hold misses at FF are three scan inputs of
+scoreboard groups 53 to 58 (-24.9 to -22.1 ps) and one of the fill buffer
+(-4.7 ps).
