@@ -30,7 +30,9 @@ from run 8 (flow of commit 498d44f), which rebalanced the
 routing layers and was stopped in its second detailed-routing pass, run
 9 (flow of commit edfaee9), which added placement padding and the new power
 grid and ran the first detailed-routing pass only, and run 10, which took
-run 9's global routing through seven detailed-routing passes.
+run 9's global routing through seven detailed-routing passes. Run 11 (flow
+of commit 23152c6) gives the placed and global-routing figures, and run 12,
+the detailed route of run 11's global routing, the routed ones.
 Sign-off figures are from the whole
 `signoff run signoff/register_cache.toml --record` on commit 3e50582 with
 run 7's build (the `signoff` column). Nothing is signed off: that run fails
@@ -61,7 +63,8 @@ figure and cause in `signoff/pending`.
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M6 38%, M7 39% of the adjusted capacity) | run 11 |
-| detailed routing | clean | 80,061 violations after the first pass, 9,290 after the fourth, 8,404 after the seventh, all but two at the banks' pins; stopped there | run 10 |
+| detailed routing | clean | 0 violations after the eighth pass, at the default limit of 64 (4 h 18 min on 12 threads, 47.7 GB peak) | run 12 |
+| setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -141.6 ps (TNS -13.5 ns) at SS, +297.0 ps at FF; hold -13.7 ps at SS, -24.9 ps at FF | run 12, stage report |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
 | DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
@@ -89,33 +92,28 @@ faulty copy (`make signoff-checks-fault`).
 
 Open:
 
-* Detailed routing does not finish yet. Run 7's first pass left 109,112
-  violations, and the wiring of that run, measured by unit and layer, has no
-  single dominant structure (runs/08_layer_balance.rst). Holding back half
-  of M2 and M3 in global routing (run 8) and padding every cell by one site
-  (run 9) took the first pass to 80,061. Run 10 then routed run 9's global
-  routing to the default limit (runs/10_full_route.rst): the count fell to
-  9,290 after the fourth pass and the rest of the block was clean, but the
-  last 8,404 violations, all at the banks' pins, did not fall further. The
-  M4 tracks ran 6 nm off the middle of the banks' 24 nm pins, so the router
-  could reach them only by vias to M5. With the tracks through the middle
-  (commit 23152c6), the pin-access step finds planar access for every pin,
-  and the banks' nets alone routed clean in four passes (the first left 242
-  violations, against 8,158 with the banks where they were). Run 11 took the flow from the floorplan with that fix
-  (runs/11_centred_pins.rst): no overflow in global routing after 17 extra
-  rounds, 2.05 m of wire, and 69,417 violations after the first
-  detailed-routing pass (run 10: 80,061), with the banks' pin markers gone.
-  It was stopped there; its build stands ready for `make route`, which
-  needs about four hours and 48 GB with swap on this machine.
+* Detailed routing is clean. Run 7's first pass left 109,112 violations,
+  and the wiring of that run, measured by unit and layer, has no single
+  dominant structure (runs/08_layer_balance.rst). Holding back half of M2
+  and M3 in global routing (run 8) and padding every cell by one site (run
+  9) took the first pass to 80,061. Run 10 routed run 9's global routing to
+  8,404 violations, all but two at the banks' pins, where the M4 tracks ran
+  6 nm off the middle of the 24 nm pins (runs/10_full_route.rst). With the
+  tracks through the middle (commit 23152c6), run 11 took the flow from the
+  floorplan to global routing (runs/11_centred_pins.rst), and run 12 routed
+  it with no violation after eight passes, in 4 h 18 min on 12 threads and
+  47.7 GB with swap (runs/12_routed.rst). The sign-off `routing`, `drc` and
+  `lvs` checks have not yet been run on it.
 * Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
-  is still run 7's, taken on the unfinished first-pass wiring. The shorts
-  (3,557 in LVS), the DRC failures, the scan-enable slews and most of the
-  setup misses (-101.9 ps against +2.3 ps at global routing) come from that
-  wiring. The hold miss at FF (`scan_in[14]` into the first flop of chain
-  14) reappeared at global routing in run 8, after the incremental route
-  that follows the hold repair. The timing ECO stage has not yet repaired a
-  routed database; it now times the nets it changes on their new global
-  routes.
+  is still run 7's, taken on the unfinished first-pass wiring. On run 12's
+  clean route the stage report reads setup -141.6 ps (TNS -13.5 ns) at SS
+  and hold -24.9 ps at FF before the timing ECO. The worst setup endpoints
+  are the overflow-entry clock-gate enables (bus 2 down to -141.6 ps, bus 1
+  down to -71.7 ps), the dead-write increment (-125.5 ps) and the tail and
+  count of bus 2's overflow queue (-61.3 ps), whose push logic is spread
+  out in the placement. The hold misses at FF are scan inputs of the
+  scoreboard. The timing ECO stage is running on that database for the
+  first time.
 * The static IR drop of run 7 is 4.37% on VDD and 3.98% on VSS at bank 2,
   against 3%. The grid has since changed (commit 64a7c70): every M9 strap is
   a pin at a 10.8 um pitch, and each bank has its own M5 and M7 straps.
