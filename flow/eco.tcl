@@ -25,10 +25,11 @@ if {!$::env(ECO_REPAIR)} {
   write_db $build/eco.odb
   exit
 }
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
+# The fanout count is left out: no fanout limit is set, and the count crashes
+# the timer (signal 11 in CheckFanouts) on this database.
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $violations == 0} {
-  puts "eco: setup, hold, slew, capacitance and fanout met, nothing to repair"
+  puts "eco: setup, hold, slew and capacitance met, nothing to repair"
   write_db $build/eco.odb
   exit
 }
