@@ -40,7 +40,10 @@ module write_overflow (
   input  logic [35:0]  fr1_tag
 );
 
+  // Each ring has one slot more than the writes it may hold, so its tail
+  // slot is always free and takes every eviction speculatively.
   localparam int OVERFLOW_DEPTH = 12;
+  localparam int OVERFLOW_SLOTS = OVERFLOW_DEPTH + 1;
 
   logic [3:0] bus_stall;
   logic [3:0] bus_lost;
@@ -72,27 +75,27 @@ module write_overflow (
       end
 
     // Queue state
-    logic [OVERFLOW_DEPTH-1:0] entry_valid;
-    logic [8:0]                entry_tag  [OVERFLOW_DEPTH];
-    logic [63:0]               entry_data [OVERFLOW_DEPTH];
-    logic [OVERFLOW_DEPTH-1:0] head;
-    logic [OVERFLOW_DEPTH-1:0] tail;
+    logic [OVERFLOW_SLOTS-1:0] entry_valid;
+    logic [8:0]                entry_tag  [OVERFLOW_SLOTS];
+    logic [63:0]               entry_data [OVERFLOW_SLOTS];
+    logic [OVERFLOW_SLOTS-1:0] head;
+    logic [OVERFLOW_SLOTS-1:0] tail;
     logic [3:0]                count;
 
     // Frees of pending writes
-    logic [3:0]                entry_free_match [OVERFLOW_DEPTH];
-    logic [OVERFLOW_DEPTH-1:0] entry_freed;
+    logic [3:0]                entry_free_match [OVERFLOW_SLOTS];
+    logic [OVERFLOW_SLOTS-1:0] entry_freed;
     logic [3:0]                eviction_free_match;
     logic                      eviction_live;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign eviction_free_match[lane] = fr1_valid[lane] && fr1_tag[9*lane +: 9] == eviction_tag;
-      for (genvar entry = 0; entry < OVERFLOW_DEPTH; entry++) begin : g_entry
+      for (genvar entry = 0; entry < OVERFLOW_SLOTS; entry++) begin : g_entry
         assign entry_free_match[entry][lane] = fr1_valid[lane] && fr1_tag[9*lane +: 9] == entry_tag[entry];
       end
     end
 
-    for (genvar entry = 0; entry < OVERFLOW_DEPTH; entry++) begin : g_entry_freed
+    for (genvar entry = 0; entry < OVERFLOW_SLOTS; entry++) begin : g_entry_freed
       assign entry_freed[entry] = |entry_free_match[entry];
     end
 
@@ -100,7 +103,7 @@ module write_overflow (
 
     always_comb begin
       bus_drop_lanes[bus] = {4{eviction_valid}} & eviction_free_match;
-      for (int entry = 0; entry < OVERFLOW_DEPTH; entry++)
+      for (int entry = 0; entry < OVERFLOW_SLOTS; entry++)
         if (entry_valid[entry])
           bus_drop_lanes[bus] = bus_drop_lanes[bus] | entry_free_match[entry];
     end
@@ -119,7 +122,7 @@ module write_overflow (
     always_comb begin
       head_tag  = '0;
       head_data = '0;
-      for (int entry = 0; entry < OVERFLOW_DEPTH; entry++) begin
+      for (int entry = 0; entry < OVERFLOW_SLOTS; entry++) begin
         head_tag  = head_tag | {9{head[entry]}} & entry_tag[entry];
         head_data = head_data | {64{head[entry]}} & entry_data[entry];
       end
@@ -150,41 +153,51 @@ module write_overflow (
     logic                      pop;
     logic                      push;
     logic                      push_accepted;
-    logic [OVERFLOW_DEPTH-1:0] entry_load;
+    logic [OVERFLOW_SLOTS-1:0] entry_load;
+    logic [OVERFLOW_SLOTS-1:0] entry_capture;
 
     assign pop           = !queue_empty && (!head_live || feed_taken);
     assign push          = eviction_live && (!queue_empty || !feed_taken);
     assign push_accepted = push && (!queue_full || pop);
     assign bus_lost[bus] = push && queue_full && !pop;
-    assign entry_load    = {OVERFLOW_DEPTH{push_accepted}} & tail;
+    assign entry_load    = {OVERFLOW_SLOTS{push_accepted}} & tail;
+
+    // Writes and holes fill count slots from the head, and count never passes
+    // OVERFLOW_DEPTH, so the tail slot is always empty. Reset starts with
+    // count 0 and head and tail on slot 0, and a full queue that pops and
+    // pushes on one edge fills the tail and makes the popped slot the new
+    // tail. The tail slot can therefore capture every valid eviction, which
+    // keeps the push decision off the gate enable, while only entry_load
+    // marks it valid.
+    assign entry_capture = {OVERFLOW_SLOTS{eviction_valid}} & tail;
 
     always_ff @(posedge clk)
       if (reset) begin
-        head        <= OVERFLOW_DEPTH'(1);
-        tail        <= OVERFLOW_DEPTH'(1);
+        head        <= OVERFLOW_SLOTS'(1);
+        tail        <= OVERFLOW_SLOTS'(1);
         count       <= '0;
         entry_valid <= '0;
       end else begin
         if (pop)
-          head <= {head[OVERFLOW_DEPTH-2:0], head[OVERFLOW_DEPTH-1]};
+          head <= {head[OVERFLOW_SLOTS-2:0], head[OVERFLOW_SLOTS-1]};
         if (push_accepted)
-          tail <= {tail[OVERFLOW_DEPTH-2:0], tail[OVERFLOW_DEPTH-1]};
+          tail <= {tail[OVERFLOW_SLOTS-2:0], tail[OVERFLOW_SLOTS-1]};
         if (push_accepted && !pop)
           count <= count + 4'd1;
         else if (pop && !push_accepted)
           count <= count - 4'd1;
-        entry_valid <= entry_load | entry_valid & ~({OVERFLOW_DEPTH{pop}} & head) & ~entry_freed;
+        entry_valid <= entry_load | entry_valid & ~({OVERFLOW_SLOTS{pop}} & head) & ~entry_freed;
       end
 
     // Entries
-    for (genvar entry = 0; entry < OVERFLOW_DEPTH; entry++) begin : g_entry
+    for (genvar entry = 0; entry < OVERFLOW_SLOTS; entry++) begin : g_entry
       logic        entry_clk;
       logic [8:0]  tag;
       logic [63:0] data;
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (entry_load[entry]),
+        .enable      (entry_capture[entry]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -200,9 +213,9 @@ module write_overflow (
 
     // Blocked banks and stall level
     for (genvar bank = 0; bank < 8; bank++) begin : g_blocked
-      logic [OVERFLOW_DEPTH-1:0] entry_in_bank;
+      logic [OVERFLOW_SLOTS-1:0] entry_in_bank;
 
-      for (genvar entry = 0; entry < OVERFLOW_DEPTH; entry++) begin : g_entry
+      for (genvar entry = 0; entry < OVERFLOW_SLOTS; entry++) begin : g_entry
         assign entry_in_bank[entry] = entry_tag[entry][2:0] == 3'(bank);
       end
 
