@@ -1,4 +1,4 @@
-// Unit test of write_overflow against a queue reference, with bursts to full
+// Unit test of write_overflow against a queue reference, with bursts to full and every ring slot checked
 `timescale 1ns/1ps
 
 module write_overflow_test;
@@ -53,6 +53,7 @@ module write_overflow_test;
   always #5 clk = !clk;
 
   localparam int DEPTH = 12;
+  localparam int SLOTS = DEPTH + 1;
 
   int errors = 0;
 
@@ -75,6 +76,9 @@ module write_overflow_test;
   int writes_lost = 0;
   int stall_cycles = 0;
   int write_through = 0;
+  int full_swaps = 0;
+  int tail_holes = 0;
+  int spare_captures = 0;
 
   function automatic logic freed(input logic [8:0] tag);
     freed = 1'b0;
@@ -149,6 +153,8 @@ module write_overflow_test;
               drop_lanes[lane] = 1'b1;
             for (int entry = 0; entry < queue_size[bus]; entry++)
               if (queue[bus][entry][73] && queue[bus][entry][72:64] == fr1_tag[9*lane +: 9]) begin
+                if (entry == queue_size[bus] - 1)
+                  tail_holes++;
                 drop_lanes[lane] = 1'b1;
                 queue[bus][entry][73] = 1'b0;
                 pending[queue[bus][entry][72:64]] = 1'b0;
@@ -163,6 +169,10 @@ module write_overflow_test;
         // Edge
         pop  = queue_size[bus] != 0 && (!feed_live || taken);
         push = evict_live && (queue_size[bus] != 0 || !taken);
+        if (queue_size[bus] == DEPTH && pop && push)
+          full_swaps++;
+        if (evict_reg[bus][73] && !(push && (queue_size[bus] != DEPTH || pop)))
+          spare_captures++;
         if (taken) begin
           pending[feed[72:64]] = 1'b0;
           writes_fed++;
@@ -221,6 +231,50 @@ module write_overflow_test;
         end
       end
     end
+  end
+
+  // Ring slots against the reference queue, after each edge. The writes and
+  // holes sit in count slots from the head, and the tail slot, which takes
+  // every eviction, is never valid.
+  for (genvar bus = 0; bus < 4; bus++) begin : g_ring
+    always @(negedge clk)
+      if (checking) begin
+        int head_slot;
+        int tail_slot;
+        int slot;
+        logic [SLOTS-1:0] occupied;
+
+        head_slot = -1;
+        tail_slot = -1;
+        for (int index = 0; index < SLOTS; index++) begin
+          if (dut.g_bus[bus].head[index])
+            head_slot = index;
+          if (dut.g_bus[bus].tail[index])
+            tail_slot = index;
+        end
+        if (head_slot < 0 || tail_slot < 0 || $countones(dut.g_bus[bus].head) != 1 || $countones(dut.g_bus[bus].tail) != 1)
+          fail($sformatf("bus %0d head %b tail %b not one-hot", bus, dut.g_bus[bus].head, dut.g_bus[bus].tail));
+        else if (int'(dut.g_bus[bus].count) != queue_size[bus] || tail_slot != (head_slot + queue_size[bus]) % SLOTS)
+          fail($sformatf("bus %0d count %0d head %0d tail %0d, expected %0d writes", bus,
+                         dut.g_bus[bus].count, head_slot, tail_slot, queue_size[bus]));
+        else begin
+          if ((dut.g_bus[bus].entry_valid & dut.g_bus[bus].tail) != '0)
+            fail($sformatf("bus %0d tail slot %0d valid", bus, tail_slot));
+          occupied = '0;
+          for (int position = 0; position < queue_size[bus]; position++) begin
+            slot = (head_slot + position) % SLOTS;
+            occupied[slot] = 1'b1;
+            if (dut.g_bus[bus].entry_valid[slot] !== queue[bus][position][73] ||
+                {dut.g_bus[bus].entry_tag[slot], dut.g_bus[bus].entry_data[slot]} !== queue[bus][position][72:0])
+              fail($sformatf("bus %0d slot %0d holds %b %h %h, expected %b %h %h", bus, slot,
+                             dut.g_bus[bus].entry_valid[slot], dut.g_bus[bus].entry_tag[slot],
+                             dut.g_bus[bus].entry_data[slot], queue[bus][position][73],
+                             queue[bus][position][72:64], queue[bus][position][63:0]));
+          end
+          if ((dut.g_bus[bus].entry_valid & ~occupied) != '0)
+            fail($sformatf("bus %0d valid %b outside the queue %b", bus, dut.g_bus[bus].entry_valid, occupied));
+        end
+      end
   end
 
   // Stimulus
@@ -323,6 +377,43 @@ module write_overflow_test;
       stall_level = 2'($urandom);
   endtask
 
+  // An eviction on each bus in buses, without frees
+  task automatic evict_cycle(input logic [3:0] buses, input logic [31:0] free_pairs);
+    idle_inputs();
+    for (int bus = 0; bus < 4; bus++)
+      tag_used[bus] = 9'h1FF;
+    for (int bus = 0; bus < 4; bus++)
+      if (buses[bus]) begin
+        tag_used[bus] = new_tag(-1);
+        evict_valid[bus]          = 1'b1;
+        evict_tag[9*bus +: 9]     = tag_used[bus];
+        insert_valid[bus]         = 1'b1;
+        insert_dirty[bus]         = 1'b1;
+        victim_data[64*bus +: 64] = {$urandom, $urandom};
+      end
+    pair_free = free_pairs;
+  endtask
+
+  // Lane l frees the write at the tail side of bus l's queue, or else the
+  // write in bus l's eviction register
+  task automatic free_tail_side(input logic from_queue);
+    for (int bus = 0; bus < 4; bus++)
+      if (from_queue && queue_size[bus] != 0 && queue[bus][queue_size[bus]-1][73]) begin
+        fr1_valid[bus]       = 1'b1;
+        fr1_tag[9*bus +: 9]  = queue[bus][queue_size[bus]-1][72:64];
+      end else if (!from_queue && evict_reg[bus][73]) begin
+        fr1_valid[bus]       = 1'b1;
+        fr1_tag[9*bus +: 9]  = evict_reg[bus][72:64];
+      end
+  endtask
+
+  task automatic drain();
+    repeat (DEPTH + 4) begin
+      @(negedge clk);
+      evict_cycle('0, '1);
+    end
+  endtask
+
   initial begin
     for (int tag = 0; tag < 512; tag++)
       pending[tag] = 1'b0;
@@ -352,6 +443,54 @@ module write_overflow_test;
       random_cycle(0, 5, 100, -1);
     end
 
+    // Full queues that pop and push on every edge, twice round the ring
+    repeat (DEPTH + 2) begin
+      @(negedge clk);
+      evict_cycle('1, '0);
+    end
+    repeat (2 * SLOTS) begin
+      @(negedge clk);
+      evict_cycle('1, '1);
+    end
+
+    // Holes at the tail side: a free of the newest queued write, on a full
+    // swap or beside a blocked push, then of a write that would have joined
+    // the tail, whose spare capture must leave the queue as it is
+    for (int level = DEPTH; level >= 1; level--) begin
+      @(negedge clk);
+      evict_cycle('1, level == DEPTH ? '1 : '0);
+      free_tail_side(1'b1);
+      @(negedge clk);
+      evict_cycle('1, '0);
+      free_tail_side(1'b0);
+      @(negedge clk);
+      evict_cycle('1, '0);
+      drain();
+      for (int fill = 0; fill < level; fill++) begin
+        @(negedge clk);
+        evict_cycle('1, '0);
+      end
+    end
+    drain();
+
+    // A reset with full queues
+    repeat (DEPTH + 2) begin
+      @(negedge clk);
+      evict_cycle('1, '0);
+    end
+    @(negedge clk);
+    idle_inputs();
+    reset = 1'b1;
+    @(negedge clk);
+    reset = 1'b0;
+    for (int tag = 0; tag < 512; tag++)
+      pending[tag] = 1'b0;
+    for (int cycle = 0; cycle < 500; cycle++) begin
+      @(negedge clk);
+      random_cycle(80, 10, 40, -1);
+    end
+    drain();
+
     // A reset empties the queues
     @(negedge clk);
     idle_inputs();
@@ -369,10 +508,13 @@ module write_overflow_test;
     if (writes_lost < 20 || writes_dropped < 50 || stall_cycles < 500 || write_through < 500)
       fail($sformatf("weak coverage: %0d lost, %0d dropped, %0d stall cycles, %0d write-through",
                      writes_lost, writes_dropped, stall_cycles, write_through));
+    if (full_swaps < 4 * 2 * SLOTS || tail_holes < 4 * DEPTH || spare_captures < 1000)
+      fail($sformatf("weak coverage: %0d full swaps, %0d tail-side holes, %0d spare captures",
+                     full_swaps, tail_holes, spare_captures));
     if (errors != 0)
       $fatal(1, "write_overflow_test: %0d errors", errors);
-    $display("write_overflow_test: PASS (%0d writes: %0d fed, %0d dropped, %0d lost; %0d stall cycles)",
-             writes_in, writes_fed, writes_dropped, writes_lost, stall_cycles);
+    $display("write_overflow_test: PASS (%0d writes: %0d fed, %0d dropped, %0d lost; %0d stall cycles; %0d full swaps, %0d tail-side holes, %0d spare captures)",
+             writes_in, writes_fed, writes_dropped, writes_lost, stall_cycles, full_swaps, tail_holes, spare_captures);
     $finish;
   end
 
