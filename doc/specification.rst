@@ -230,8 +230,8 @@ victim's data can't be changing during cycle W+1, because the previous edge's
 victims are never chosen again on the next one.
 
 Each bank has a write buffer of eight slots, two for each bus (slots 2j and
-2j+1 take only bus j), and each bus has an overflow queue of
-``OVERFLOW_DEPTH`` = 12 entries shared by all banks. In each cycle a bus feeds
+2j+1 take only bus j), and each bus has an overflow queue that holds up to
+``OVERFLOW_DEPTH`` = 12 writes for all banks. In each cycle a bus feeds
 one write: the head of its overflow queue if that queue is not empty, else its
 eviction register. The feed goes into the lower free slot of the bus's pair in
 its bank on the next edge. A slot that the bank drains on that same edge
@@ -243,13 +243,33 @@ full is lost: it is counted as an overflow event and sets the sticky OVERFLOW
 status bit. This happens only when the execution side breaks the stall
 contract.
 
-An overflow queue is a ring of 12 entries. A free clears a matching entry in
-place and leaves a hole, which still counts toward the queue's occupancy (for
-the stall and for full) until it reaches the head, where it is popped in one
-cycle without a feed. A head whose tag matches FR1 in its feed cycle is not
-fed: it is dropped, counted and popped. A full queue still takes a write on an
-edge on which its head leaves. A slot dropped by a free becomes free on the
-next edge, not on the edge of the free.
+An overflow queue is a ring of 13 slots that holds at most 12 writes. A free
+clears a matching entry in place and leaves a hole, which still counts toward
+the queue's occupancy (for the stall and for full) until it reaches the head,
+where it is popped in one cycle without a feed. A head whose tag matches FR1
+in its feed cycle is not fed: it is dropped, counted and popped. A full queue
+still takes a write on an edge on which its head leaves. A slot dropped by a
+free becomes free on the next edge, not on the edge of the free.
+
+The writes and holes of a queue take one slot each, in order from the head, so
+they fill as many slots as the count, and the tail is the slot after them.
+Since the count never passes 12, the tail slot never holds a write or a hole.
+Reset starts every ring with a count of 0 and head and tail on slot 0. A push
+fills the tail slot and moves the tail on, a pop frees the head slot, and a
+free only turns a counted slot into a hole. When a full queue pops and pushes
+on one edge, the write fills the tail slot and the tail moves on to the slot
+that the head has just left, with the count still at 12. For example, a full
+queue with its head at slot 3 holds slots 3 to 12, 0 and 1, and its tail is
+slot 2. If the head is fed and a new write joins on the same edge, the write
+goes into slot 2, the head moves to slot 4 and the tail to slot 3.
+
+Because the tail slot is always free, it takes the write in the eviction
+register on every edge at which that register is valid, whether or not the
+write joins the queue. Only a push marks the slot valid and moves the
+tail, so a write that is fed directly, freed or lost leaves a copy in a free
+slot, which the next write overwrites. The slot's clock gate is then enabled
+by two flops, the tail bit and the eviction register's valid bit, and not by
+the push decision.
 
 A bank writes one slot per cycle into its SRAM, taking the first valid slot at
 or after its round-robin pointer. The pointer then moves past that slot. The
@@ -295,6 +315,20 @@ Stall contract and overflow depth
    per cycle, already needs 12. Eight such banks cost about 17,000 flops.
    Bank-interleaved tag allocation does not bound the writes to one bank,
    because execution completes out of order.
+
+   Each ring has a 13th slot, which adds no capacity. It keeps the slot
+   clock-gate enables off the push decision. In run 11 (flow of commit
+   23152c6), the stage report after global routing gave a setup WNS of
+   -79.8 ps (TNS -1,798.6 ps) at SS on 40 endpoints, and 25 of them were the
+   enables of these gates on buses 1 and 2 (-79.8 to -23.2 ps), where the
+   setup repair stopped. The worst path ran from an FR1 tag flop through the
+   free compare, the feed and the push decision, about 925 ps of logic, into
+   the enable of a gate that the tree clocks about 210 ps ahead of the
+   launching flop, because each gate stands above the subtree of its 73
+   flops. With the spare slot the enable is the AND of two flops. The spare
+   slot costs each bus 73 flops (tag and data) and one clock gate, and one
+   more bit in each of its valid, head and tail vectors, so 76 flops and one
+   clock gate per bus and 304 flops and four clock gates for the four buses.
 
 Write buffer depth
    Eight slots per bank, two per bus, let each bus refill its pair while the
@@ -355,7 +389,7 @@ Size
       * - ``write_overflow``
         - (not planned)
         - 12,000
-        - four rings of 12 writes with free compares
+        - four rings of 12 writes with free compares (before the 13th slot)
       * - ``backing_bank`` (8)
         - 7,500
         - 21,000
