@@ -205,3 +205,64 @@ the same way.
        every three edges, so a crowded-out replay comes first within six
        replays.
      - message model; bench ``miss_queue_starvation``
+
+Spare overflow slot
+===================
+
+Each overflow ring has a 13th slot, which adds no capacity (the queue still
+holds at most 12 writes), so that the slot at the tail is always free. It
+takes every valid eviction, and the clock-gate enable of each slot is the
+AND of its tail bit and the eviction register's valid bit. Before, the
+enable was the push decision, about 925 ps of logic from the FR1 tag flops,
+into a gate that the tree clocks about 210 ps ahead of its launching flop.
+In run 11 (flow of commit 23152c6) these enables were 25 of the 40 setup
+misses at SS after global routing (-79.8 to -23.2 ps), where the setup
+repair stopped. *Register cache and bypass scoreboard: specification* shows
+why the tail slot is never valid (Backing writes) and gives the cost of the
+slot (Sizes and margins, Stall contract and overflow depth).
+
+This change has not been reviewed yet. The rows below give the cases that a
+spare slot could break and the tests that have been run on them, and the
+severity and fix cells are left for the review. On commit 013c7f3 the
+sign-off command's bench, coverage and mutants checks pass with the figures
+of the frozen RTL (100% of 677 lines and 174 branches, 28 of 30 mutants, the
+same two survivors). The change has not been through the flow, so its timing
+after the tree is not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A full queue that pops and pushes on one edge puts the new write over
+       a queued one, or loses it.
+     - not reviewed
+     - not reviewed
+     - unit test of ``write_overflow``: full queues on all four buses that
+       pop and push on 26 edges in a row, twice round the ring, and the
+       random phases to full
+   * - A hole next to the tail is overwritten or marked valid by the spare
+       capture.
+     - not reviewed
+     - not reviewed
+     - unit test of ``write_overflow``: a free of the newest queued write at
+       every level from 12 down to 1, on a full swap and beside a blocked
+       push
+   * - A spare capture that does not join the queue (the write is fed
+       directly, freed or lost) changes a queued write or shows at the
+       ports.
+     - not reviewed
+     - not reviewed
+     - unit test of ``write_overflow``: every slot's valid bit, tag and data
+       compared with the reference queue after each edge, and the tail slot
+       checked never valid (it fails on copies with 12 slots, with 13 writes
+       allowed, and with the capture marking the slot valid); the bench runs
+       of the sign-off command
+   * - A reset with full queues leaves a valid slot or a tail off the head.
+     - not reviewed
+     - not reviewed
+     - unit test of ``write_overflow``: a reset with every queue full, then
+       random traffic
