@@ -266,3 +266,16 @@ after the tree is not yet measured.
      - not reviewed
      - unit test of ``write_overflow``: a reset with every queue full, then
        random traffic
+   * - The 13th slot slows the logic that grows with the ring: the head
+       select, the blocked-bank search, the drop lanes and the free compares
+       on the FR1 tags. In run 11 the drop lanes lead into the dead-write
+       increment (-54.0 ps at SS after global routing), and the push
+       decision, which still ends at the valid bits, tail and count, missed
+       ``entry_valid`` by 0.96 ps after placement.
+     - not reviewed
+     - not reviewed
+     - not measured in the flow. An estimate of ``write_overflow`` alone
+       before and after the change (Yosys mapping to the RVT cells at SS,
+       OpenSTA with ideal clocks and no wires, neither placed nor repaired)
+       loses 10 to 70 ps of slack on these paths, and the gate enables gain
+       about 700 ps.
