@@ -264,12 +264,13 @@ slot 2. If the head is fed and a new write joins on the same edge, the write
 goes into slot 2, the head moves to slot 4 and the tail to slot 3.
 
 Because the tail slot is always free, it takes the write in the eviction
-register on every edge at which that register is valid, whether or not the
-write joins the queue. Only a push marks the slot valid and moves the
-tail, so a write that is fed directly, freed or lost leaves a copy in a free
-slot, which the next write overwrites. The slot's clock gate is then enabled
-by two flops, the tail bit and the eviction register's valid bit, and not by
-the push decision.
+register at the end of every cycle in which that register is valid, whether
+or not the write joins the queue. Only a push marks the slot valid and moves
+the tail, so a write that is fed directly, freed or lost leaves a copy in a
+free slot, which the next write overwrites. A push needs a valid eviction
+register, so a slot never becomes valid without taking its write on the same
+edge. The slot's clock gate is enabled by two flops, the tail bit and the
+eviction register's valid bit, and not by the push decision.
 
 A bank writes one slot per cycle into its SRAM, taking the first valid slot at
 or after its round-robin pointer. The pointer then moves past that slot. The
@@ -319,16 +320,22 @@ Stall contract and overflow depth
    Each ring has a 13th slot, which adds no capacity. It keeps the slot
    clock-gate enables off the push decision. In run 11 (flow of commit
    23152c6), the stage report after global routing gave a setup WNS of
-   -79.8 ps (TNS -1,798.6 ps) at SS on 40 endpoints, and 25 of them were the
-   enables of these gates on buses 1 and 2 (-79.8 to -23.2 ps), where the
-   setup repair stopped. The worst path ran from an FR1 tag flop through the
-   free compare, the feed and the push decision, about 925 ps of logic, into
-   the enable of a gate that the tree clocks about 210 ps ahead of the
-   launching flop, because each gate stands above the subtree of its 73
-   flops. With the spare slot the enable is the AND of two flops. The spare
-   slot costs each bus 73 flops (tag and data) and one clock gate, and one
-   more bit in each of its valid, head and tail vectors, so 76 flops and one
-   clock gate per bus and 304 flops and four clock gates for the four buses.
+   -79.8 ps (TNS -1,798.6 ps) at SS on 40 endpoints, where the setup repair
+   stopped. Of these, 25 were the enables of these gates, twelve on bus 1
+   and twelve on bus 2 (-79.8 to -23.2 ps) and one on bus 0 (-13.4 ps). The
+   worst path ran from an FR1 tag flop through the free compare, the feed
+   and the push decision, about 925 ps of logic, into the enable of a gate
+   that the tree clocks about 210 ps ahead of the launching flop, because
+   each gate stands above the subtree of its 73 flops. With the spare slot
+   the enable is the AND of two flops. The spare slot costs each bus 73
+   flops (tag and data) and one clock gate, and one more bit in each of its
+   valid, head and tail vectors, so 76 flops and one clock gate per bus and
+   304 flops and four clock gates for the four buses. It also costs clock
+   power, because the tail slot is clocked for every valid eviction,
+   including one that is fed at once. In write-through at four writebacks
+   per cycle each bus therefore clocks one slot in every cycle, where the
+   ring of 12 slots clocked a slot only for a write that joined the queue.
+   This power has not been measured.
 
 Write buffer depth
    Eight slots per bank, two per bus, let each bus refill its pair while the
