@@ -465,7 +465,11 @@ Resets
 ``rst_n`` and ``hresetn`` are asynchronous at the port. Each is synchronized in
 its own domain by two flops and then applied synchronously, two edges after the
 pin changes; ``test_mode`` bypasses the synchronizers. The synchronized reset
-is ORed into every clock-gate enable, so gated state clears too.
+is ORed into the enable of every clock gate whose flops have a reset value, so
+gated state clears too. The other gates hold only data (cache tags and data,
+write-buffer slots, overflow slots, the banks' write and fill registers, the
+counter snapshots), and the reset clears the valid bits or handshakes that
+guard it.
 
 While the core is in reset every valid bit clears (window, pipeline, CAM, miss
 queues, reads, fills, write buffers, overflow queues), ready and cached take
@@ -568,7 +572,7 @@ Clocks, test and power
 ``clk`` drives about 18,000 flops and the sixteen SRAM clock pins through one
 tree; the SRAM clock pins hang on the register tree, so the banks see the
 same arrival as their registers. ``hclk`` has a small tree of its own. Clock
-gates sit on each cache entry, each write-buffer slot, each overflow entry,
+gates sit on each cache entry, each write-buffer slot, each overflow slot,
 each scoreboard row group and the wide pipeline stages, with ``scan_en`` on
 the test enable.
 
