@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added six
 cases, and the change to a write-back cache that followed the overflow sizing
-was reviewed the same way. Each row gives the failing case, its severity, the
-fix or the reason for none, and the bench case or run that covers it. Bench
+was reviewed the same way, as was the spare overflow slot that was added
+after the RTL freeze. Each row gives the failing case, its severity, the fix
+or the reason for none, and the bench case or run that covers it. Bench
 cases are named by their label in the testbench.
 
 Plan review
@@ -216,18 +217,50 @@ AND of its tail bit and the eviction register's valid bit. Before, the
 enable was the push decision, about 925 ps of logic from the FR1 tag flops,
 into a gate that the tree clocks about 210 ps ahead of its launching flop.
 In run 11 (flow of commit 23152c6) these enables were 25 of the 40 setup
-misses at SS after global routing (-79.8 to -23.2 ps), where the setup
+misses at SS after global routing (-79.8 to -13.4 ps), where the setup
 repair stopped. *Register cache and bypass scoreboard: specification* shows
 why the tail slot is never valid (Backing writes) and gives the cost of the
 slot (Sizes and margins, Stall contract and overflow depth).
 
-This change has not been reviewed yet. The rows below give the cases that a
-spare slot could break and the tests that have been run on them, and the
-severity and fix cells are left for the review. On commit 013c7f3 the
-sign-off command's bench, coverage and mutants checks pass with the figures
-of the frozen RTL (100% of 677 lines and 174 branches, 28 of 30 mutants, the
-same two survivors). The change has not been through the flow, so its timing
-after the tree is not yet measured.
+The change of commit 013c7f3 was reviewed against the specification and the
+interface by working the cases below through the RTL edge by edge. In every
+case the ports see what they saw with the ring of 12 slots: the same feeds
+in the same cycles, and the same blocked banks, stall, drop counts and lost
+writes, so the latencies and the throughput are unchanged. The reason is
+that a push needs a valid eviction register, so a slot only becomes valid on
+an edge at which it also takes its write, and nothing reads a slot except
+through its valid bit, apart from the head select, which is used only while
+the queue is not empty and the head is a counted slot.
+
+For example, take a full queue with its head at slot 3 and its tail at slot
+2, and a valid write in the eviction register whose pair is full. The head
+cannot feed, so nothing pops, the push is refused and the write is lost.
+Slot 2 takes the write but stays invalid, the tail stays at slot 2, and the
+loss is registered on that edge and shows in ``overflow_increment`` one cycle
+later, as before. If the head then feeds while a new write arrives, the
+write goes into slot 2 over the lost copy and becomes valid on the same
+edge, the head moves to slot 4 and the tail to slot 3, which the head has
+just left. The ring of 12 slots put that write into slot 3 itself, on the
+edge that popped it.
+
+On commit 2f9fb6a the unit test of ``write_overflow`` passes (14,553 writes,
+of which 8,098 fed, 1,405 dropped and 4,998 lost, with 2,515 full swaps, 186
+tail-side holes and 8,285 spare captures), the four-state reset check of the
+RTL passes (``make xcheck`` without a netlist), and the sign-off command's
+bench passes 16 of 16 runs with the figures of the frozen RTL (2,635 cycles,
+4,203 dead writes). Beyond the cases, the module of that commit and the
+frozen module were simulated side by side on the same random inputs
+(Verilator), with bursts to one bank, frees drawn from the recent writes and
+the eviction registers, random resets and stretches with ``scan_en`` high,
+and every output was compared before each edge. Five seeds of 10 million
+cycles each showed no difference, while copies whose capture marks the slot
+valid, or with 12 slots, differed at the ports within the first 250 cycles
+on every seed tried. That comparison is not kept in the repository. On
+commit 013c7f3 the sign-off command's coverage and mutants checks pass with
+the figures of the frozen RTL (100% of 677 lines and 174 branches, 28 of 30
+mutants, the same two survivors). The change has not been through the flow,
+so its timing after the tree, its scan chains and its power are not yet
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -237,45 +270,162 @@ after the tree is not yet measured.
      - severity
      - fix
      - covered by
+   * - A reset leaves a valid slot or a tail off the head, or the first
+       writes after it on the four buses go astray.
+     - none
+     - None needed. Reset puts head and tail on slot 0 with a count of 0 and
+       clears every valid bit. After the first reset edge the eviction
+       register is invalid, so no slot is clocked during the rest of the
+       reset. A first write is fed from the eviction register in the cycle
+       in which the register holds it, as before. Slot 0 takes it and
+       becomes valid only if the pair is full. Each bus has its own ring, so
+       writes on all four buses in one cycle each go into their own slot 0.
+     - unit test of ``write_overflow``: a reset with every queue full, then
+       random traffic; ``make xcheck``; bench ``resets``; the side-by-side
+       simulation (about 9,000 reset cycles with a full queue per 10
+       million cycles)
    * - A full queue that pops and pushes on one edge puts the new write over
        a queued one, or loses it.
-     - not reviewed
-     - not reviewed
+     - none
+     - None needed. The write goes into the tail slot, which is the slot
+       before the head, and the tail moves to the slot that the head leaves,
+       so the count stays at 12 and no queued write is touched.
      - unit test of ``write_overflow``: full queues on all four buses that
        pop and push on 26 edges in a row, twice round the ring, and the
-       random phases to full
+       random phases to full; the side-by-side simulation (about 4.8 million
+       full swaps per 10 million cycles, over the four buses)
+   * - A full queue that does not pop loses the write into a queued slot, or
+       counts the loss wrongly.
+     - none
+     - None needed. The refused push leaves the valid bits, tail and count
+       as they are, and the tail slot takes the lost write without becoming
+       valid. The loss reaches ``overflow_increment`` one edge later. A full
+       queue whose head is a hole still pops and takes the write.
+     - unit test of ``write_overflow`` (lost writes and the increment
+       compared in every cycle); bench ``beyond_contract``; the side-by-side
+       simulation (about 18 million lost writes per 10 million cycles)
    * - A hole next to the tail is overwritten or marked valid by the spare
        capture.
-     - not reviewed
-     - not reviewed
+     - none
+     - None needed. A free clears a valid bit and never moves the tail, and
+       the capture loads only the tail slot, which lies after the newest
+       counted slot, so the hole keeps its place and its count.
      - unit test of ``write_overflow``: a free of the newest queued write at
        every level from 12 down to 1, on a full swap and beside a blocked
        push
+   * - A hole near the head, or a head freed in its own feed cycle, is fed
+       or skipped wrongly.
+     - none
+     - None needed. A free of the write after the head counts a drop in its
+       cycle, and the slot becomes a hole on the next edge, still counted for
+       the stall and for full. It pops without a feed when it reaches the
+       head. A head that matches FR1 in its feed cycle is not fed, is dropped
+       and pops, and a full queue takes a write on that edge. None of this
+       involves the tail slot.
+     - unit test of ``write_overflow`` (random frees of queued writes);
+       bench ``free_while_cached``; the side-by-side simulation (about
+       320,000 heads freed in their feed cycle per 10 million cycles)
+   * - A free of the eviction register's own tag in the cycle in which the
+       write would join the tail (``eviction_valid`` high,
+       ``eviction_live`` low) leaves a valid copy.
+     - none
+     - None needed. The tail slot takes the dead write, but the push is low,
+       so the slot stays invalid and the tail stays. The drop is counted from
+       the eviction register, as before. The copy cannot match a later free,
+       block its bank or be fed, since all three go through the valid bit,
+       and the next write overwrites it.
+     - unit test of ``write_overflow``: a free of the write in each bus's
+       eviction register while the queue holds writes, at every level from
+       12 down to 1; the side-by-side simulation (about 2.5 million such
+       frees per 10 million cycles)
    * - A spare capture that does not join the queue (the write is fed
        directly, freed or lost) changes a queued write or shows at the
        ports.
-     - not reviewed
-     - not reviewed
+     - none
+     - None needed. The capture loads only the tail slot, which is never
+       valid, and every output reads a slot through its valid bit, except
+       the head select, which is used only while the queue is not empty.
      - unit test of ``write_overflow``: every slot's valid bit, tag and data
        compared with the reference queue after each edge, and the tail slot
        checked never valid (it fails on copies with 12 slots, with 13 writes
        allowed, and with the capture marking the slot valid); the bench runs
-       of the sign-off command
-   * - A reset with full queues leaves a valid slot or a tail off the head.
-     - not reviewed
-     - not reviewed
-     - unit test of ``write_overflow``: a reset with every queue full, then
-       random traffic
+       of the sign-off command; the side-by-side simulation (about 21
+       million captures that joined no queue per 10 million cycles)
+   * - Head and tail wrap wrongly over 13 slots, or a queue that fills,
+       drains and fills again finds a stale valid slot.
+     - none
+     - None needed. Head and tail rotate one-hot from slot 12 to slot 0, and
+       the tail is the head plus the count, modulo 13, after every edge. A
+       queue filled from reset holds slots 0 to 11 and drains with its head
+       at slot 12, and the next fill goes into slots 12 and 0 to 10, so
+       every slot takes its turn as the tail.
+     - unit test of ``write_overflow`` (one-hot pointers and the tail
+       position checked after each edge); the side-by-side simulation (about
+       820,000 tail wraps and 45,000 fills after a drain per 10 million
+       cycles)
+   * - The 13th slot adds a term to the blocked-bank search, the drop-lane
+       OR or the stall level.
+     - none
+     - None needed. The blocked banks and the drop lanes take a slot only
+       through its valid bit, and the tail slot is never valid, so the
+       extra term is always zero at the ports. The stall compares the count,
+       which still counts writes and holes up to 12.
+     - unit test of ``write_overflow`` (``bank_blocked``, ``drop_count``
+       and ``stall_request`` compared in every cycle); bench
+       ``one_bank_burst``, ``two_per_bank``
+   * - Scan mode behaves differently with the spare slot.
+     - none
+     - None needed. With ``scan_en`` high every gate opens and every slot,
+       valid or not, takes the eviction register on each edge, as the 12
+       slots did. In a capture cycle the enable now comes from two scan
+       flops. The chains gain 76 flops per bus, which the flow stitches.
+     - the side-by-side simulation (about 330,000 cycles with ``scan_en``
+       high per 10 million); the scan shift check on a placed database is
+       not run, since the change has not been placed
    * - The 13th slot slows the logic that grows with the ring: the head
        select, the blocked-bank search, the drop lanes and the free compares
        on the FR1 tags. In run 11 the drop lanes lead into the dead-write
        increment (-54.0 ps at SS after global routing), and the push
        decision, which still ends at the valid bits, tail and count, missed
        ``entry_valid`` by 0.96 ps after placement.
-     - not reviewed
-     - not reviewed
+     - minor
+     - None in the RTL yet. Each FR1 tag bit now drives 56 tag compares in
+       ``write_overflow`` instead of 52, and each OR over the slots gains
+       one input. In the estimate of the last column ``drop_count`` loses
+       34 ps, ``bank_blocked`` 72 ps, ``head`` 37 ps, ``tail`` 21 ps,
+       ``feed_valid`` 18 ps and ``entry_valid`` 11 ps, while ``count``
+       gains 6 ps and the gate enables 704 ps. The dead-write increment and
+       ``entry_valid`` are the paths to measure after the tree and global
+       routing before the change is taken.
      - not measured in the flow. An estimate of ``write_overflow`` alone
        before and after the change (Yosys mapping to the RVT cells at SS,
        OpenSTA with ideal clocks and no wires, neither placed nor repaired)
        loses 10 to 70 ps of slack on these paths, and the gate enables gain
-       about 700 ps.
+       about 700 ps; the timing run was repeated on the same netlists with
+       the same figures
+   * - The tail slot is clocked for every valid eviction, including one that
+       is fed at once. In write-through at four writebacks per cycle each bus
+       clocks a slot of 73 flops in every cycle, where the ring of 12 slots
+       clocked one only for a write that joined the queue.
+     - minor
+     - None in the RTL. The specification now gives this clock power as a
+       cost of the slot (Sizes and margins, Stall contract and overflow
+       depth). The eviction register's valid bit in the enable only saves
+       power: a copy that captures on every edge passes the unit test.
+     - not measured; the sign-off command's power check has not been run on
+       the change
+   * - The specification put all 25 gate-enable misses of run 11 on buses 1
+       and 2, between -79.8 and -23.2 ps. The report after global routing
+       has twelve on bus 1, twelve on bus 2 and one on bus 0 at -13.4 ps.
+     - minor
+     - The figures are corrected in the specification and above.
+     - run 11, setup endpoints at SS after global routing
+   * - The specification said that the synchronized reset is ORed into
+       every clock-gate enable. The overflow slot gates have no reset term,
+       before the change and after it, like every gate over data flops
+       without a reset value.
+     - minor
+     - The Resets section now says that the reset is ORed into the gates
+       over flops with a reset value, and that the reset clears the valid
+       bits or handshakes that guard the data behind the other gates.
+     - ``make xcheck`` (the RTL)
