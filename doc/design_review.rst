@@ -252,7 +252,7 @@ bench passes 16 of 16 runs with the figures of the frozen RTL (2,635 cycles,
 frozen module were simulated side by side on the same random inputs
 (Verilator), with bursts to one bank, frees drawn from the recent writes and
 the eviction registers, random resets and stretches with ``scan_en`` high,
-and every output was compared before each edge. Five seeds of 10 million
+and every output was compared before each edge. Six seeds of 10 million
 cycles each showed no difference, while copies whose capture marks the slot
 valid, or with 12 slots, differed at the ports within the first 250 cycles
 on every seed tried. That comparison is not kept in the repository. On
