@@ -249,7 +249,7 @@ the queue's occupancy (for the stall and for full) until it reaches the head,
 where it is popped in one cycle without a feed. A head whose tag matches FR1
 in its feed cycle is not fed: it is dropped, counted and popped. A full queue
 still takes a write on an edge on which its head leaves. A slot dropped by a
-free becomes free on the next edge, not on the edge of the free.
+free becomes a hole on the next edge, not on the edge of the free.
 
 The writes and holes of a queue take one slot each, in order from the head, so
 they fill as many slots as the count, and the tail is the slot after them.
