@@ -429,3 +429,9 @@ measured.
        over flops with a reset value, and that the reset clears the valid
        bits or handshakes that guard the data behind the other gates.
      - ``make xcheck`` (the RTL)
+   * - The specification said that a slot dropped by a free becomes free on
+       the next edge, while it stays counted as a hole until it reaches the
+       head. With the spare slot, a free slot means one outside the count.
+     - minor
+     - The text now says that the slot becomes a hole on the next edge.
+     - unit test of ``write_overflow`` (holes compared slot by slot)
