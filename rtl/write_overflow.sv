@@ -162,13 +162,9 @@ module write_overflow (
     assign bus_lost[bus] = push && queue_full && !pop;
     assign entry_load    = {OVERFLOW_SLOTS{push_accepted}} & tail;
 
-    // Writes and holes fill count slots from the head, and count never passes
-    // OVERFLOW_DEPTH, so the tail slot is always empty. Reset starts with
-    // count 0 and head and tail on slot 0, and a full queue that pops and
-    // pushes on one edge fills the tail and makes the popped slot the new
-    // tail. The tail slot can therefore capture every valid eviction, which
-    // keeps the push decision off the gate enable, while only entry_load
-    // marks it valid.
+    // The count never passes OVERFLOW_DEPTH, so the tail slot never holds a
+    // write or a hole and can capture every valid eviction. Only entry_load
+    // marks it valid, which keeps the push decision off the gate enable.
     assign entry_capture = {OVERFLOW_SLOTS{eviction_valid}} & tail;
 
     always_ff @(posedge clk)
