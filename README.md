@@ -80,7 +80,12 @@ The RTL is frozen at commit cae3e57 with 16,708 um2 of synthesized cells and
 1,873 um2 of SRAM. At 48% and 1.4 to 1 these give a core of 166.320 by
 233.010 um and a die of 170.640 by 237.330 um, which `flow/floorplan.tcl`
 now holds fixed. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. One has been made since: each overflow queue is a ring of 13
+slots holding at most 12 writes (commit a6963ba), so that the slot clock-gate
+enables come from two flops and not from the push decision. Its reason is
+run 11's report after global routing, and its review, cases and tests are in
+the design review (section Spare overflow slot). Every run recorded so far,
+up to run 12, is on the RTL of commit cae3e57.
 
 Closed: the specification and interface (doc/), the RTL of every unit at full
 size, the reference model, the self-checking bench with its twelve runs, the
@@ -126,11 +131,17 @@ Open:
   not to the end. The SRAM clock buffers still stand 27 um from their pins,
   since the bank channels hold no rows.
 * The enables of the overflow entries' clock gates are clocked about 200 ps
-  ahead of the flops that drive them. Repair met them at global routing in
-  runs 7 and 8, but not in run 9 (-20.9 ps) or run 11, where they are 25 of
-  the 40 setup misses at SS after global routing (down to -79.8 ps). The
-  lasting fix (an enable ready a cycle earlier, or gates clocked later) is
-  not made.
+  ahead of the flops that drive them. They are 25 of the 40 setup misses at
+  SS after global routing in run 11 (down to -79.8 ps) and the worst
+  endpoints of run 12's route (down to -141.6 ps). The lasting fix, the
+  spare overflow slot of commit a6963ba, takes the push decision off these
+  enables. It passes the unit tests, the bench (16 runs), coverage (100% of
+  677 lines and 174 branches) and mutants (28 of 30, the same two
+  survivors) on its branch, but has not yet been taken through the clock
+  tree or routing. The push decision itself still ends at the queue's tail,
+  count and valid flops, which missed by up to 61.3 ps at SS in run 12, and
+  the 13th slot adds a term to the drop lanes that feed the dead-write
+  increment (-125.5 ps in run 12).
 * Two mutants survive, an AHB read-data select and the reset of the victim
   registers in `replacement`. Neither can show at the ports of a legal
   transfer sequence (doc/verification.rst). Two bench runs were added that
