@@ -128,3 +128,30 @@ push decision, and reaches the enable of ``g_bus[2].g_entry[7]``'s gate
 spread out in the placement. The hold misses at FF are three scan inputs of
 scoreboard groups 53 to 58 (-24.9 to -22.1 ps) and one of the fill buffer
 (-4.7 ps).
+
+Timing ECO
+==========
+
+The ECO stage (``flow/eco.tcl``) ran on the routed database for the first
+time, on 12 threads, and stopped twice without a database.
+
+#. Its test for anything to mend crashed the timer (signal 11 in
+   ``sta::CheckFanouts::check``) on the fanout count, after reading the
+   extracted parasitics. No fanout limit is set in the constraints or the
+   kit's Liberty, so the count was taken out of the test (commit a2b76a3).
+#. The repair then fixed the slews (207 nets, 267 buffers, 28 cells resized)
+   and started on the 444 setup endpoints at SS, taking the WNS from
+   -149.3 ps to -65.1 ps and the endpoint TNS from -13.58 ns to about
+   -2.6 ns in about 530 moves. There the incremental global router, which
+   estimates each changed net, stopped the run::
+
+      [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (89, 219) usage=65535 limit=3400
+      Error: eco.tcl, 53 GRT-0229
+
+   A usage of 65,535 is a count that has gone below zero. The global router
+   of the ECO session starts from the routed database, without the
+   global-routing stage's own state, and the changed nets are ripped up
+   from edges whose usage it did not count. The fix is not made yet. A trial
+   that estimates the changed nets from placement during the repair, and
+   calls the global router only at the end, is under way on a copy of the
+   database.
