@@ -148,10 +148,30 @@ time, on 12 threads, and stopped twice without a database.
       [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (89, 219) usage=65535 limit=3400
       Error: eco.tcl, 53 GRT-0229
 
-   A usage of 65,535 is a count that has gone below zero. The global router
-   of the ECO session starts from the routed database, without the
-   global-routing stage's own state, and the changed nets are ripped up
-   from edges whose usage it did not count. The fix is not made yet. A trial
-   that estimates the changed nets from placement during the repair, and
-   calls the global router only at the end, is under way on a copy of the
-   database.
+   A usage of 65,535 is a count that has gone below zero. The likely cause
+   is that the ECO session's global router starts from the routed database
+   without routes of its own (the stage calls ``global_route
+   -start_incremental`` with no ``global_route`` before it, and without the
+   global-routing stage's layer adjustments), so it rips up changed nets
+   from edges whose usage it never counted.
+
+A trial on a copy of the routed database, on 3 threads, estimated the
+changed nets from placement during the repair instead (``estimate_parasitics
+-placement`` under the extracted values). It reached -51.0 ps after about
+380 moves and then stopped inside the repair on the same global router::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 53 GRT-0703
+
+So the global router is called during the repair whatever the estimate, as
+long as ``-start_incremental`` is active. The fix to try next is a full
+``global_route`` in the ECO session, with the layer adjustments of the
+global-routing stage, ahead of ``-start_incremental``. It is not made yet.
+
+Sign-off on the route without the ECO
+=====================================
+
+To measure every sign-off class on the clean route, the routed database
+was taken through the finishing stage and the GDS with ``ECO_REPAIR=0``
+(``make gds NUM_CORES=12 ECO_REPAIR=0``), so that the ECO stage passes it
+on unrepaired. This is a measurement run, not the default flow.
