@@ -12,13 +12,14 @@ the fabric clock holds the mode bits and the event counters.
 
 ![finished block](runs/final.png)
 
-The picture is the finished database of run 7 (flow of commit 3e50582),
-without the power grid: SRAM banks in two rows along the north and south
-edges with their pin channels on the west side, issue-queue pins on the west
-edge, writeback and operand pins on the east edge, fabric and test pins on
-the south edge, and the signal wiring of the first routing pass over the
-whole core. It was made by `make picture-final` and reduced to 400 pixels
-and 16 colours.
+The picture is the finished database of run 12 (flow of commit a2b76a3 on
+run 11's global routing, RTL cae3e57), without the power grid: SRAM banks in
+two rows along the north and south edges with their pin channels on the west
+side, issue-queue pins on the west edge, writeback and operand pins on the
+east edge, fabric and test pins on the south edge, and the signal wiring of
+a detailed route with no violation over the whole core. It was drawn by
+`flow/picture.tcl` (`PICTURE_STAGE=final`) and reduced to 400 pixels and 16
+colours.
 
 ## Targets and results
 
