@@ -34,11 +34,13 @@ grid and ran the first detailed-routing pass only, and run 10, which took
 run 9's global routing through seven detailed-routing passes. Run 11 (flow
 of commit 23152c6) gives the placed and global-routing figures, and run 12,
 the detailed route of run 11's global routing, the routed ones.
-Sign-off figures are from the whole
-`signoff run signoff/register_cache.toml --record` on commit 3e50582 with
-run 7's build (the `signoff` column). Nothing is signed off: that run fails
-routing, lvs, drc, electrical, slack, clocks and ir, each listed with its
-figure and cause in `signoff/pending`.
+Sign-off figures marked run 12 are from `signoff run
+signoff/register_cache.toml --record -j 10` on commit a2b76a3, with run 12's
+route taken to the GDS without the timing ECO (`ECO_REPAIR=0`), since the
+ECO stage stopped on the global router (runs/12_routed.rst). The others are
+from the whole run on commit 3e50582 with run 7's build. Nothing is signed
+off: run 12's sign-off run fails slack and electrical, and each open item is
+listed with its figure and cause in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -58,8 +60,8 @@ figure and cause in `signoff/pending`.
 | SLVT cells | at most 28% | 13.5% (17,259 of 127,458) | same |
 | setup at SS, func, placed | WNS no worse than -57 ps | -4.7 ps (TNS -21.8 ps) | run 11 |
 | setup at SS after the tree, after global routing | met at sign-off | -35.8 ps, -79.8 ps (40 endpoints, 25 of them overflow clock-gate enables) | run 11 |
-| setup, every mode and corner, extracted | no negative slack | -101.9 ps at SS (func), 490 endpoints | signoff `slack` |
-| hold, every mode and corner, extracted | no negative slack | -7.6 ps at FF, one endpoint (`scan_in[14]`) | same |
+| setup, every mode and corner, extracted | no negative slack | -141.6 ps at SS (func and shift), 425 endpoints, on the route without the timing ECO | signoff `slack`, run 12 |
+| hold, every mode and corner, extracted | no negative slack | -24.9 ps at FF, -14.7 ps at TT, -1.3 ps at SS, at 3 scan inputs of the scoreboard | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
 | clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
@@ -67,9 +69,9 @@ figure and cause in `signoff/pending`.
 | detailed routing | clean | 0 violations after the eighth pass, at the default limit of 64 (4 h 18 min on 12 threads, 47.7 GB peak) | run 12 |
 | setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -141.6 ps (TNS -13.5 ns) at SS, +297.0 ps at FF; hold -13.7 ps at SS, -24.9 ps at FF | run 12, stage report |
 | routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
-| DRC, LVS | clean | fail: 18 rules on the sampled windows, 3,557 shorts | signoff `drc`, `lvs` |
-| slew, capacitance | Liberty's limits | slew over 320 ps at 2,168 to 3,279 pins, nearly all scan enable | signoff `electrical` |
-| static IR drop | 3% per rail | 4.37% VDD, 3.98% VSS, at bank 2; 1.54% and 1.57% with the grid of commit 64a7c70 rebuilt on run 7's final database | signoff `ir` |
+| DRC, LVS | clean | pass: no rule fails on the 87 sampled windows; no short or open | signoff `drc`, `lvs`, run 12 |
+| slew, capacitance | Liberty's limits | slew over 320 ps at 1,767 pins at SS, worst 0.70 ns on the 54 loads of one placement buffer | signoff `electrical`, run 12 |
+| static IR drop | 3% per rail | 1.23% VDD, 1.17% VSS | signoff `ir`, run 12 |
 | antennas | none | 0 nets, 0 pins (`check_antennas`; signoff: the kit has no antenna rules) | run 7 |
 | banned cells of the kit update | none after the ECO | 0 of 127,466 (final DEF); 0 after the trial ECO | run 7, `scripts/banned_cells.py` |
 | cells changed by the kit update's ECO | at most 5% | 1,024 of 127,458 (0.80%), up to global routing | trial on run 7, `scripts/eco_changes.py` |
