@@ -175,3 +175,42 @@ To measure every sign-off class on the clean route, the routed database
 was taken through the finishing stage and the GDS with ``ECO_REPAIR=0``
 (``make gds NUM_CORES=12 ECO_REPAIR=0``), so that the ECO stage passes it
 on unrepaired. This is a measurement run, not the default flow.
+
+The stream reported::
+
+   gds: top register_cache, 681210 instances of 203 cells, 2094555 vias of 17 kinds
+
+``signoff run signoff/register_cache.toml -D flow_build=build/register_cache
+-j 10 --record`` ran on commit a2b76a3 with that build, from a second work
+tree of the repository (so its lock item found no lock to compare).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, design, bench, structure, placement, coverage, equiv, grid,
+       crossings, gatesim, macros, mutants, power, rtl, parasitics, corners
+     - pass; mutants 28 of 30 with the two known survivors
+   * - lvs
+     - pass: no short and no open (the kit has no LVS deck: metal and vias
+       are traced to the cells' pins); run 7 had 3,557 shorts
+   * - drc
+     - pass on the 87 of 432 windows drawn; 68,690 markers of 16 rules that
+       stock blocks also break are not judged
+   * - ir
+     - pass: 1.23% on VDD and 1.17% on VSS, static, over the 15 and 16 M9
+       pin shapes of the grid of commit 64a7c70
+   * - electrical
+     - open: slew over 320 ps at 1,767 pins at SS, 865 at TT and 1,044 at
+       FF, worst 0.70 ns at ``_202458_/A1``, one of the 54 loads of the
+       placement buffer ``place7360`` (BUFx5). These are not scan-enable
+       pins, as in run 7. The ECO's ``repair_design`` found 207 slew
+       violations on the routed parasitics and mended them before the ECO
+       stopped.
+   * - slack
+     - fail: setup -141.6 ps at SS in both modes (425 of 37,687 endpoints,
+       13.52 ns in all), the worst from ``u_source_stage.fr1_tag[17]`` into
+       the gate enable of ``g_bus[2].g_entry[7]``; hold -24.9 ps at FF,
+       -14.7 ps at TT and -1.3 ps at SS, at three scan inputs of the
+       scoreboard (the worst from group 51's QN into group 58's SI)
