@@ -63,7 +63,7 @@ listed with its figure and cause in `signoff/pending`.
 | setup, every mode and corner, extracted | no negative slack | -141.6 ps at SS (func and shift), 425 endpoints, on the route without the timing ECO | signoff `slack`, run 12 |
 | hold, every mode and corner, extracted | no negative slack | -24.9 ps at FF, -14.7 ps at TT, -1.3 ps at SS, at 3 scan inputs of the scoreboard | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
-| clock-pin slew at TT | at most 60 ps | 93.6 ps at 10 of 18,404 register clock pins | signoff `clocks` |
+| clock-pin slew at TT | at most 60 ps | 129.7 ps at 23 of 18,404 register clock pins, behind bank clock gates | signoff `clocks`, run 12 |
 | registers on port paths near the mean arrival | 5% of the period | pass | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M6 38%, M7 39% of the adjusted capacity) | run 11 |
 | detailed routing | clean | 0 violations after the eighth pass, at the default limit of 64 (4 h 18 min on 12 threads, 47.7 GB peak) | run 12 |
