@@ -112,27 +112,29 @@ Open:
   it with no violation after eight passes, in 4 h 18 min on 12 threads and
   47.7 GB with swap (runs/12_routed.rst). The sign-off `routing`, `drc` and
   `lvs` checks have not yet been run on it.
-* Every sign-off figure of routing, DRC, LVS, electrical, slack and clocks
-  is still run 7's, taken on the unfinished first-pass wiring. On run 12's
-  clean route the stage report reads setup -141.6 ps (TNS -13.5 ns) at SS
-  and hold -24.9 ps at FF before the timing ECO. The worst setup endpoints
-  are the overflow-entry clock-gate enables (bus 2 down to -141.6 ps, bus 1
-  down to -71.7 ps), the dead-write increment (-125.5 ps) and the tail and
-  count of bus 2's overflow queue (-61.3 ps), whose push logic is spread
-  out in the placement. The hold misses at FF are scan inputs of the
-  scoreboard. The timing ECO stage is running on that database for the
-  first time.
-* The static IR drop of run 7 is 4.37% on VDD and 3.98% on VSS at bank 2,
-  against 3%. The grid has since changed (commit 64a7c70): every M9 strap is
-  a pin at a 10.8 um pitch, and each bank has its own M5 and M7 straps.
-  Rebuilt on run 7's final database, the sign-off `ir` check reads 1.54%
-  and 1.57%. It has not yet been routed through.
-* Clock-pin slew at TT passes 60 ps at 10 register clock pins (93.6 ps) in
-  run 7, all on the gated clock of `g_bank[3]`'s `previous_data`. The tree
-  stage of commit 00a56d5 (smaller leaf clusters, repeaters from the clock
-  pins, a buffer for each SRAM clock pin) was routed globally in run 8 but
-  not to the end. The SRAM clock buffers still stand 27 um from their pins,
-  since the bank channels hold no rows.
+* The timing ECO stage does not yet finish on the routed database. In run 12
+  it mended the slews (207 nets) and took setup from -149.3 ps to -65.1 ps
+  at SS, and then the incremental global router stopped it inside the setup
+  repair (GRT-0229, a usage count gone below zero). A trial with placement
+  estimates stopped the same way (GRT-0703). The likely cause is that the
+  ECO session starts the incremental global router without a global route
+  of its own; the fix is not made (runs/12_routed.rst).
+* So run 12's sign-off run took the route to the GDS without the ECO. DRC,
+  LVS (no short, no open) and static IR drop (1.23% VDD, 1.17% VSS, with
+  the grid of commit 64a7c70) pass. Setup misses by up to 141.6 ps at SS on
+  425 endpoints: the overflow-entry clock-gate enables (bus 2 down to
+  -141.6 ps, bus 1 down to -71.7 ps), the dead-write increment (-125.5 ps)
+  and the tail and count of bus 2's overflow queue (-61.3 ps), whose push
+  logic is spread out in the placement. Hold misses by 24.9 ps at FF on
+  three scan inputs of the scoreboard. Slew passes 320 ps at 1,767 pins at
+  SS, nearly all on the loads of placement buffers whose routed wires the
+  global-routing estimate hid; this is the class that the ECO's
+  `repair_design` mends.
+* Clock-pin slew at TT passes 60 ps at 23 register clock pins in run 12
+  (129.7 ps at worst, `g_bank[0]`'s `fill_data`), all behind bank clock
+  gates whose flops are spread out. The gated groups are not yet kept
+  together in placement or given a gate by cluster. The SRAM clock buffers
+  still stand 27 um from their pins, since the bank channels hold no rows.
 * The enables of the overflow entries' clock gates are clocked about 200 ps
   ahead of the flops that drive them. They are 25 of the 40 setup misses at
   SS after global routing in run 11 (down to -79.8 ps) and the worst
