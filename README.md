@@ -127,9 +127,10 @@ Open:
   and the tail and count of bus 2's overflow queue (-61.3 ps), whose push
   logic is spread out in the placement. Hold misses by 24.9 ps at FF on
   three scan inputs of the scoreboard. Slew passes 320 ps at 1,767 pins at
-  SS, nearly all on the loads of placement buffers whose routed wires the
-  global-routing estimate hid; this is the class that the ECO's
-  `repair_design` mends.
+  SS, the worst (0.70 ns) on the 54 loads of one placement buffer, a
+  BUFx5; the other pins were not traced. The ECO's `repair_design` found
+  207 slew violations on the routed parasitics and mended them before it
+  stopped.
 * Clock-pin slew at TT passes 60 ps at 23 register clock pins in run 12
   (129.7 ps at worst, `g_bank[0]`'s `fill_data`), all behind bank clock
   gates whose flops are spread out. The gated groups are not yet kept
