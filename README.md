@@ -190,10 +190,11 @@ the four-state reset check (`make xcheck`), the flow through global placement
 and the early sign-off on the placed database (`make ci-early`). The
 sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
-checkout with an empty HOME it passed 7 of 7 steps in 20.3 minutes (1,216 s)
-on this machine (commit 23152c6), with another placement run beside it; the
-commits after it change documents, run records, `signoff/pending` and the
-ECO stages, which CI does not run.
+checkout with an empty HOME it passed 7 of 7 steps in 20.0 minutes (1,202 s)
+on this machine (commit b0e918b, with the spare overflow slot), beside a
+sign-off run and a placement run; the commits after it change documents,
+run records, the layout picture and `signoff/pending`, which CI does not
+run.
 
 Other targets:
 
