@@ -192,7 +192,7 @@ sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
 checkout with an empty HOME it passed 7 of 7 steps in 20.0 minutes (1,202 s)
 on this machine (commit b0e918b, with the spare overflow slot), beside a
-sign-off run and a placement run; the commits after it change documents,
+sign-off run on 10 threads; the commits after it change documents,
 run records, the layout picture and `signoff/pending`, which CI does not
 run.
 
