@@ -204,8 +204,9 @@ tree of the repository (so its lock item found no lock to compare).
    * - electrical
      - open: slew over 320 ps at 1,767 pins at SS, 865 at TT and 1,044 at
        FF, worst 0.70 ns at ``_202458_/A1``, one of the 54 loads of the
-       placement buffer ``place7360`` (BUFx5). These are not scan-enable
-       pins, as in run 7. The ECO's ``repair_design`` found 207 slew
+       placement buffer ``place7360`` (BUFx5). The worst 30 are logic
+       inputs, not the scan-enable pins of run 7; the rest were not
+       traced. The ECO's ``repair_design`` found 207 slew
        violations on the routed parasitics and mended them before the ECO
        stopped.
    * - slack
