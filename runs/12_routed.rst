@@ -192,6 +192,9 @@ tree of the repository (so its lock item found no lock to compare).
    * - size, design, bench, structure, placement, coverage, equiv, grid,
        crossings, gatesim, macros, mutants, power, rtl, parasitics, corners
      - pass; mutants 28 of 30 with the two known survivors
+   * - routing
+     - pass: no rule marker, short or open, and no signal above M7; run 7
+       had 85,206 rule markers and 12,763 shorts
    * - lvs
      - pass: no short and no open (the kit has no LVS deck: metal and vias
        are traced to the cells' pins); run 7 had 3,557 shorts
@@ -215,3 +218,17 @@ tree of the repository (so its lock item found no lock to compare).
        the gate enable of ``g_bus[2].g_entry[7]``; hold -24.9 ps at FF,
        -14.7 ps at TT and -1.3 ps at SS, at three scan inputs of the
        scoreboard (the worst from group 51's QN into group 58's SI)
+   * - clocks
+     - open: clock-pin slew at TT of 129.7 ps at 23 of 18,404 register
+       clock pins (at most 60 ps), worst ``g_bank[0].u_bank.fill_data[2]``,
+       behind the bank's fill-stage clock gate; the other clock items pass
+   * - exceptions, constrained, sdc, goals
+     - pass
+
+The run took 69 minutes on 10 threads and ended::
+
+   SIGNOFF FAIL register_cache (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing, ir, drc and lvs failed only because their rows in
+``signoff/pending`` had nothing left to fail. Those rows are removed, and
+the figures of this run are in ``runs/signoff.csv`` (``--record``).

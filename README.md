@@ -39,8 +39,9 @@ signoff/register_cache.toml --record -j 10` on commit a2b76a3, with run 12's
 route taken to the GDS without the timing ECO (`ECO_REPAIR=0`), since the
 ECO stage stopped on the global router (runs/12_routed.rst). The others are
 from the whole run on commit 3e50582 with run 7's build. Nothing is signed
-off: run 12's sign-off run fails slack and electrical, and each open item is
-listed with its figure and cause in `signoff/pending`.
+off: run 12's sign-off run passes routing, DRC, LVS and IR drop, but fails
+slack and leaves clocks and electrical open, each listed with its figure and
+cause in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -68,7 +69,7 @@ listed with its figure and cause in `signoff/pending`.
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M6 38%, M7 39% of the adjusted capacity) | run 11 |
 | detailed routing | clean | 0 violations after the eighth pass, at the default limit of 64 (4 h 18 min on 12 threads, 47.7 GB peak) | run 12 |
 | setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -141.6 ps (TNS -13.5 ns) at SS, +297.0 ps at FF; hold -13.7 ps at SS, -24.9 ps at FF | run 12, stage report |
-| routing rules, shorts, opens | none | 85,206 rule markers, 12,763 shorts, 0 opens; no signal above M7 | signoff `routing` |
+| routing rules, shorts, opens | none | pass: no rule marker, short or open; no signal above M7 | signoff `routing`, run 12 |
 | DRC, LVS | clean | pass: no rule fails on the 87 sampled windows; no short or open | signoff `drc`, `lvs`, run 12 |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 1,767 pins at SS, worst 0.70 ns on the 54 loads of one placement buffer | signoff `electrical`, run 12 |
 | static IR drop | 3% per rail | 1.23% VDD, 1.17% VSS | signoff `ir`, run 12 |
@@ -111,7 +112,7 @@ Open:
   floorplan to global routing (runs/11_centred_pins.rst), and run 12 routed
   it with no violation after eight passes, in 4 h 18 min on 12 threads and
   47.7 GB with swap (runs/12_routed.rst). The sign-off `routing`, `drc` and
-  `lvs` checks have not yet been run on it.
+  `lvs` checks pass on it.
 * The timing ECO stage does not yet finish on the routed database. In run 12
   it mended the slews (207 nets) and took setup from -149.3 ps to -65.1 ps
   at SS, and then the incremental global router stopped it inside the setup
@@ -119,8 +120,8 @@ Open:
   estimates stopped the same way (GRT-0703). The likely cause is that the
   ECO session starts the incremental global router without a global route
   of its own; the fix is not made (runs/12_routed.rst).
-* So run 12's sign-off run took the route to the GDS without the ECO. DRC,
-  LVS (no short, no open) and static IR drop (1.23% VDD, 1.17% VSS, with
+* So run 12's sign-off run took the route to the GDS without the ECO.
+  Routing, DRC, LVS (no short, no open) and static IR drop (1.23% VDD, 1.17% VSS, with
   the grid of commit 64a7c70) pass. Setup misses by up to 141.6 ps at SS on
   425 endpoints: the overflow-entry clock-gate enables (bus 2 down to
   -141.6 ps, bus 1 down to -71.7 ps), the dead-write increment (-125.5 ps)
