@@ -5,7 +5,7 @@ Run 12: run 11's global routing, routed clean
 Run 12 is the detailed route of run 11's global-routing database (flow of
 commit 23152c6, RTL cae3e57), at the default limit of 64 passes
 (``make route NUM_CORES=12``). During the first two passes, function checks
-of another branch (Verilator and Yosys, two threads) ran beside it.
+of the spare overflow slot (Verilator and Yosys, two threads) ran beside it.
 
 Detailed routing
 ================

@@ -144,7 +144,7 @@ Open:
   spare overflow slot of commit a6963ba, takes the push decision off these
   enables. It passes the unit tests, the bench (16 runs), coverage (100% of
   677 lines and 174 branches) and mutants (28 of 30, the same two
-  survivors) on its branch, but has not yet been taken through the clock
+  survivors) before its merge, but has not yet been taken through the clock
   tree or routing. The push decision itself still ends at the queue's tail,
   count and valid flops, which missed by up to 61.3 ps at SS in run 12, and
   the 13th slot adds a term to the drop lanes that feed the dead-write
