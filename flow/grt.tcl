@@ -25,17 +25,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# The hold repair is held to 0.25% of the cells in buffers. On global-route
-# estimates it stalled on scan hops between clock-gate groups (runs 13 and
-# 14), adding a buffer a pass for hundreds of passes with no gain, while the
-# timing ECO on extracted parasitics mends such hops with a few buffers. The
-# repair ends with RSZ-0060 when it reaches the cap, and the stage goes on.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 0.25 -verbose} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  puts "grt: hold repair stopped at its buffer cap: $message"
-}
+# No hold repair here. On global-route estimates it stalled on scan hops
+# between clock-gate groups (runs 13 and 14), adding a buffer a pass with no
+# gain; capped at 0.25% of the cells (run 14) its 331 buffers landed on bank
+# 1's fill-register inputs, behind drivers with up to 488 ps of slew, and
+# setup fell from +5.3 to -270.7 ps. Hold is repaired by the timing ECO on
+# the routed database with extracted parasitics, which mended run 12's hold
+# with 74 buffers (flow/eco.tcl).
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt

@@ -6,7 +6,8 @@ Run 14 is the whole flow from synthesis on the RTL with the spare overflow
 slot and the dead-write count stage (commit aa9db87), with the clock gates
 copied by cluster before the tree (commit 376eaab). Synthesis, placement
 and the tree ran on 8 threads, beside a timing-ECO trial on 6 to 8 threads
-and two helper simulations. Global routing ran three times.
+and two helper simulations. Global routing ran four times, and the fourth
+went on to detailed routing.
 
 Synthesis and placement
 =======================
@@ -93,11 +94,51 @@ load. The setup repair had met +5.3 ps before the hold repair, so the hold
 buffers, legalized after it, caused the miss. The hold misses themselves
 are on the scan inputs of the same fill registers.
 
-The database stands in the build folder with its stamps, but it is not a
-start for detailed routing as it is. The next step is the global-routing
-stage without hold repair, or with it limited to paths with setup slack to
-spare, leaving hold to the timing ECO on the routed database; that change
-is not made.
+That database was not a start for detailed routing.
+
+Fourth attempt: no hold repair at global routing
+------------------------------------------------
+
+The stage's hold repair is taken out (``flow/grt.tcl``), and hold is left to
+the timing ECO on the routed database with extracted parasitics, which
+mended run 12's hold misses with 72 to 97 buffers. The stage ran again on
+the tree stage's database, on 12 threads, for 55 minutes (03:44 to 04:39),
+the first 50 minutes beside an ECO routing trial on 4 threads
+(``12_routed.rst``).
+
+The global route was the same as before: 0 overflow after 18 extra rounds,
+58.38% usage (M2 64.81%, M3 77.42%, M4 56.72%, M5 65.23%, M6 41.35%, M7
+45.24%), 2,164,935 um, 1,853,491 vias, in 28 minutes. ``repair_design``
+mended 216 slew nets and one capacitance net with 390 buffers and 60
+resized cells. The setup repair of 651 endpoints ended at +5.3 ps after
+1,029 passes (384 cells resized, 279 of them to a faster flavour, 30
+buffers added, 8 removed, 2 cloned, 14 pin swaps). Antenna repair found no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage report (global-route estimates)
+     - result
+   * - setup at SS
+     - -4.9 ps at one endpoint, ``u_dead_write_filter.cached_stage[1]`` from
+       ``u_source_stage.fr1_tag[4]`` (TNS -4.9 ps); +305.2 ps at FF
+   * - hold at SS
+     - -46.7 ps, TNS -457.1 ps, 21 endpoints listed
+   * - hold at FF
+     - -54.1 ps, TNS -1,273.4 ps, 40 endpoints listed (the report's limit);
+       the worst is the scan input of ``g_bank[0].u_bank.fill_data[45]``
+       from ``u_miss_replay.read2_row[20]``
+   * - cells, buffers, clock buffers
+     - 127,718, 20,474, 3,015
+   * - area, utilization, SLVT
+     - 20,014 um2, 56.81%, 12.8%
+
+The setup repair's +5.3 ps became -4.9 ps on the one endpoint once the
+repaired cells were legalized and their nets routed again. The hold misses
+are the fill registers' scan inputs, whose chain hops run from the miss
+queues' read rows, as in the stalled repairs. This database went on to
+detailed routing on 12 threads.
 
 .. image:: 14_congestion.png
 
