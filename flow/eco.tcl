@@ -41,13 +41,26 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Each net that the repair changes is estimated from its placement, under the
-# extracted values of the rest. The incremental global router could not serve
-# here: started on the routed database alone, it stopped the setup repair
-# with an edge usage below zero (GRT-0229), and started on a global route of
-# its own session, the repair crashed (signal 11) after 380 passes. With the
-# extracted values alone the repair takes a changed net to have no wire
-# (EST-0027).
+# The incremental global router starts on the routed database's guides
+# before the repair, follows each net that the repair changes, and at its
+# end gives only those nets new guides, while every other net keeps the
+# guides that its wires follow. After a whole new global route instead, the
+# detailed router took up the whole core again (run 12: 15,171 violations at
+# 70% of its first pass). Started only after the repair, it left the changed
+# nets as they were: on run 12's route the 251 new nets got no guides, and
+# on the flow's small example marking the touched nets changed nothing and
+# 83 of 114 nets whose guides had been taken off got none back and stayed
+# unrouted (runs/probes/eco_guides.tcl).
+# The repair estimates each net that it changes from its placement, under
+# the extracted values of the rest. With global-route estimates the
+# incremental router stopped the setup repair with an edge usage below zero
+# (GRT-0229); on placement estimates one trial stopped in the setup repair
+# with a pin without a segment (GRT-0703), while the electrical and hold
+# repairs ran through (runs/12_routed.rst). With the extracted values alone
+# the repair takes a changed net to have no wire (EST-0027).
+source [file dirname [info script]]/grt_layers.tcl
+set_flow_grt_layers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $flow_corners {
   read_spef -corner $corner $build/routed.spef
@@ -101,16 +114,16 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $touched] nets touched, $rewired wires removed"
 global_connect
 
-# Guides for the nets without wires
-# A whole global route, as in the global-routing stage, since the detailed
-# router routes each net without wires along its guide.
-source [file dirname [info script]]/grt_layers.tcl
-set_flow_grt_layers
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt
+# Guides for the changed nets only
+# On a database with wires the detailed router runs incremental: its first
+# three passes route the nets without wires along their guides and leave
+# the nets that still have theirs as they are. It routes no net without a
+# guide, so such a net stops the stage here.
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+source [file dirname [info script]]/route_changed.tcl
+require_guides [dict values $touched]
 
 # Detailed routing of the touched nets, with one round of antenna repair
-source [file dirname [info script]]/route_changed.tcl
 route_changed $build/reports/eco_drc.rpt
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 if {$antennas > 0} {

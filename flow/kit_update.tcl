@@ -44,6 +44,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global router starts on the closed database's guides, so
+# that at the end only the changed nets get new guides (as in the timing ECO
+# stage, flow/eco.tcl).
+source [file dirname [info script]]/grt_layers.tcl
+set_flow_grt_layers
+global_route -start_incremental
+
 # Banned instances take the stand-in of the same function and footprint
 # The swap comes ahead of the parasitic estimates, since a cell changed after
 # them and outside the repair stops the repair with EST-0104.
@@ -190,11 +197,10 @@ if {$banned_after} {
 
 global_connect
 
-# Guides for the nets without wires, as in the timing ECO stage
-source [file dirname [info script]]/grt_layers.tcl
-set_flow_grt_layers
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/kit_eco_congestion.rpt
+# Guides for the changed nets only, as in the timing ECO stage
+global_route -end_incremental -congestion_report_file $build/reports/kit_eco_congestion.rpt
+source [file dirname [info script]]/route_changed.tcl
+require_guides [$block getNets]
 
 # Stop before detailed routing, for a trial on a database whose routing is unfinished
 if {!$::env(KIT_ECO_ROUTE)} {
@@ -205,7 +211,6 @@ if {!$::env(KIT_ECO_ROUTE)} {
 }
 
 # Detailed routing of the rewired nets
-source [file dirname [info script]]/route_changed.tcl
 route_changed $build/reports/kit_eco_drc.rpt
 set antennas [check_antennas -report_file $build/reports/kit_eco_antennas.rpt]
 if {$antennas > 0} {

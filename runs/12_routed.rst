@@ -219,6 +219,81 @@ Two more trials ran on a copy of the routed database, on 8 threads:
    there. The rewired nets need guides of their own while the others keep
    the routed database's; that is not made yet.
 
+ECO routing order
+-----------------
+
+Two more trials on the copy of the routed database, on 4 threads, each
+with the electrical and hold repairs only (the setup repair left out to
+save time), beside run 14's global routing (``14_both_changes.rst``):
+
+#. ``global_route -start_incremental`` on the routed database's guides
+   ahead of the repair, and ``-end_incremental`` after the legalization and
+   the wire removal, in place of the whole new global route. The repairs
+   ran through with the incremental router active: 207 slew nets (179
+   buffers, 28 cells resized), 60 hold endpoints (72 buffers), 251 cells
+   added, 589 nets touched, 338 wires removed, 279 cells legalized (at most
+   16.6 um). The detailed router then ran incremental::
+
+      [INFO DRT-0195] Start 0th optimization iteration.
+          Completing 10% with 0 violations.
+          elapsed time = 00:17:11, memory = 25704.65 (MB).
+          Completing 20% with 0 violations.
+          elapsed time = 00:32:35, memory = 41274.83 (MB).
+
+   Its first pass still visits the whole core, so on 4 threads it would
+   take nearly 3 hours, and it grew to 41 GB. It was stopped there, with
+   the machine's memory full, for run 14's detailed route. The trial with
+   the whole new global route had 0 violations up to 20% too, and 9,115
+   at 30%, so this one shows no more than that the order runs.
+#. The incremental router started after the repair and legalization, with
+   each touched net marked by taking one pin off the net and back. It ran
+   through in 11 minutes (6.7 GB), but afterwards 251 of the 589 touched
+   nets, as many as the new cells, had no guides.
+
+A probe on the flow's small example (gcd, routed by the installed flow;
+``runs/probes/eco_guides.tcl``, 19 hold buffers, 114 touched nets) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - touched nets with new guides
+     - without guides
+     - untouched nets changed
+     - detailed route
+   * - start ahead of the repair
+     - 53
+     - 0
+     - 0
+     - clean, all routed
+   * - start after the repair
+     - 8
+     - 0
+     - 0
+     - clean, all routed
+   * - start after, touched nets marked
+     - 8
+     - 0
+     - 0
+     - not run
+   * - start after, marked, guides taken off first
+     - 91
+     - 83
+     - 0
+     - 83 nets left unrouted
+
+So marking changes nothing, the router does not route a net without a
+guide, and only the start ahead of the repair gives the changed nets guides
+of their own. On the small example the new nets already had guides after
+the repair, which run 12's did not. The timing ECO and the kit update's
+ECO now start the incremental router ahead of the repair, and stop before
+detailed routing if any touched net is left without wires and without
+guides (``require_guides`` in ``flow/route_changed.tcl``). That check
+failed on the fourth case of the probe (83 nets) and passed on the others.
+The risk that stays is the setup repair with the incremental router active,
+which stopped once on GRT-0703 (above); the first full run is to be on run
+14's route.
+
 Sign-off on the route without the ECO
 =====================================
 

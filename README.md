@@ -34,8 +34,9 @@ grid and ran the first detailed-routing pass only, and run 10, which took
 run 9's global routing through seven detailed-routing passes. Run 12, the
 detailed route of run 11's global routing (flow of commit 23152c6, RTL
 cae3e57), gives the routed figures, and run 14 (RTL of commit aa9db87 with
-both post-freeze changes, flow of commit c87992f) the synthesized, placed,
-tree and global-routing ones.
+both post-freeze changes) the synthesized, placed and tree ones (flow of
+commit c87992f) and the global-routing ones (its fourth attempt, flow of
+commit c44cf47).
 Sign-off figures marked run 12 are from `signoff run
 signoff/register_cache.toml --record -j 10` on commit a2b76a3, with run 12's
 route taken to the GDS without the timing ECO (`ECO_REPAIR=0`), since the
@@ -62,7 +63,7 @@ cause in `signoff/pending`.
 | utilization, routed | at most 70% | 55.91% | run 7, `make signoff-checks` |
 | SLVT cells | at most 28% | 13.5% (17,259 of 127,458) | same |
 | setup at SS, func, placed | WNS no worse than -57 ps | -4.8 ps (TNS -21.4 ps) | run 14 |
-| setup at SS after the tree, after global routing | met at sign-off | -0.9 ps; +5.3 ps after the setup repair at global routing, -270.7 ps after the capped hold repair that followed it | run 14 |
+| setup at SS after the tree, after global routing | met at sign-off | -0.9 ps; -4.9 ps at one endpoint after global routing and its setup repair, with no hold repair there (hold -54.1 ps at FF, left to the timing ECO) | run 14 |
 | setup, every mode and corner, extracted | no negative slack | -141.6 ps at SS (func and shift), 425 endpoints, on the route without the timing ECO | signoff `slack`, run 12 |
 | hold, every mode and corner, extracted | no negative slack | -24.9 ps at FF, -14.7 ps at TT, -1.3 ps at SS, at 3 scan inputs of the scoreboard | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
@@ -136,12 +137,18 @@ Open:
   which the spare slot removes), and hold to +8.0 ps at FF with 74
   buffers. With the 40 ps margin that the kit update needs, the same repair
   ended worse, at -83.2 ps on those gate enables, so the margin is to be
-  judged again on run 14's route, where they are gone. Its
-  detailed route does not yet serve: after a whole new global route for the
-  guides, the router took up the whole core again (15,171 violations at 70%
-  of its first pass, 43 GB, 71 minutes) and was stopped. The rewired nets
-  need guides of their own while the other nets keep the routed
-  database's (runs/12_routed.rst).
+  judged again on run 14's route, where they are gone. Its detailed
+  route did not serve at first: after a whole new global route for the
+  guides, the router took up the whole core again (15,171 violations at
+  70% of its first pass, 43 GB, 71 minutes). The ECO now starts the
+  incremental global router ahead of the repair, so that only the changed
+  nets get new guides, and stops before detailed routing if a touched net
+  has neither wires nor guides (runs/12_routed.rst, ECO routing order). On
+  run 12's route that order ran through the electrical and hold repairs,
+  and the detailed router's incremental first pass had no violation at 20%
+  when it was stopped for run 14's route; the first whole run is to be on
+  run 14's route. The router's first pass visits the whole core even so
+  (about 40 GB).
 * So run 12's sign-off run took the route to the GDS without the ECO.
   Routing, DRC, LVS (no short, no open) and static IR drop (1.23% VDD, 1.17% VSS, with
   the grid of commit 64a7c70) pass. Setup misses by up to 141.6 ps at SS on
@@ -155,14 +162,13 @@ Open:
   global routing (runs/14_both_changes.rst), with the clock gates copied by
   cluster (commit 376eaab) for the clock-pin slew of run 12 (129.7 ps at TT
   at 23 register clock pins, behind bank clock gates whose flops spread
-  over 100 um). At global routing the setup repair met +5.3 ps, but the
-  hold repair that followed, held to 331 buffers, put hold buffers on the
-  fill registers' inputs and left setup at -270.7 ps (bank 1's
-  `fill_data`). That database is not a start for detailed routing; the
-  stage needs its hold repair taken out or limited, with hold left to the
-  timing ECO. Its detailed route, the ECO and sign-off have not run. The
-  SRAM clock buffers still stand 27 um from their pins, since the bank
-  channels hold no rows.
+  over 100 um). The hold repair at global routing stalled on the fill
+  registers' scan hops, and capped at 331 buffers it broke setup (-270.7
+  ps). Without it (commit c44cf47) the stage ends at setup -4.9 ps on one
+  endpoint and hold -54.1 ps at FF on those scan hops, which the timing ECO
+  is to mend on the routed database. Its detailed route was started on 12
+  threads; the ECO and sign-off have not run. The SRAM clock buffers still
+  stand 27 um from their pins, since the bank channels hold no rows.
 * The spare slot and the dead-write stage remove the two worst setup
   classes of run 12 at the tree stage. The push decision still ends at the
   queues' tail, count and valid flops (-118.3 ps at SS before the repair at
@@ -279,4 +285,4 @@ reroutes only the areas with markers, 35 minutes and then a few.
 | doc/ | specification, interface, registers, integration notes, design review, verification, the kit-update ECO note |
 | eco/ | make rules of the kit-update ECO |
 | model/ | Murphi models |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, the layout picture, and probes of tool behaviour (`runs/probes/`) |
