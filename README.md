@@ -232,9 +232,9 @@ Other targets:
 | `make floorplan` | outline, banks, pins, taps, power grid and scan flops |
 | `make place` | global placement, scan stitching, setup repair, placed timing report |
 | `make cts` | clock trees, chains in leaf order, setup and hold repair at SS and FF |
-| `make grt` | global routing on M2 to M7 with repair, antennas, congestion map |
+| `make grt` | global routing on M2 to M7 with electrical and setup repair (hold is left to the timing ECO), antennas, congestion map |
 | `make route` | detailed routing and the routed timing report |
-| `make eco` | timing ECO on the routed database with extracted parasitics |
+| `make eco` | timing ECO on the routed database with extracted parasitics, and incremental global and detailed routing of the changed nets |
 | `make finish` | filler, supply and row checks, final database, DEF and netlist |
 | `make gds` | GDS of the final database, checked against the DEF |
 | `make signoff` | all of the above, `signoff run` in full, and the own checks, for the closed database and for its ECO |
