@@ -6,6 +6,13 @@ SDC         ?= constraints/flow.sdc
 SDC_FILES   := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 BUILD       ?= build/$(DESIGN)
 NUM_CORES   ?= 8
+# Global routing, detailed routing and the timing ECO run on 12 threads,
+# whatever NUM_CORES says: the repair and the routers repeat exactly only at
+# one thread count, and the detailed router's first pass, which visits the
+# whole core even in an ECO, covered a fifth of it in 33 minutes on 4
+# threads (runs/12_routed.rst). These stages need the machine alone, since
+# the detailed router peaks near 48 GB.
+ROUTE_CORES := 12
 TIMING_DRIVEN ?= 1
 # Last detailed-routing iteration: 64 routes to the end; a smaller number
 # stops early and passes on a routed database with the violations left.
@@ -112,6 +119,8 @@ grt: $(BUILD)/grt.odb
 
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(SDC_FILES) $(GRT_SCRIPTS) -- "$(TOOL_VERSIONS)"
+
+$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco.odb: private override NUM_CORES := $(ROUTE_CORES)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -155,11 +155,12 @@ drops the wires of every net on a changed cell (all 282 nets of the 106
 flavour changes in the trial below). If the router stops with
 DRT-1231 (a pin without an access point) on a net that the repair did not
 touch, the stage removes that net's wires too and routes again, up to three
-times. The stage runs on 4 threads, fixed in the make file, since the repair
-and the router give the same result only at the same thread count. Note that
-the detailed router loads the whole block even for an ECO: run 7's first
-full pass took about 46 GB on 10 threads, so the machine must have that
-memory free while ``make kit-eco`` routes.
+times. The stage runs on 12 threads, fixed in the make file as for the
+timing ECO (``ROUTE_CORES``), since the repair and the router give the same
+result only at the same thread count. Note that the detailed router's first
+pass visits the whole block even for an ECO: on run 12's route it covered a
+fifth of the core in 33 minutes on 4 threads and grew to 41 GB, so the
+machine must have that memory free while ``make kit-eco`` routes.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,9 @@ KIT_START_DEF ?= $(BUILD)/final.def
 # 0 stops the ECO stage after global routing, for a trial on a database whose
 # detailed routing is unfinished.
 KIT_ECO_ROUTE ?= 1
-# The repair and the router repeat exactly only at one thread count.
-KIT_CORES := 4
+# The repair and the router repeat exactly only at one thread count, that of
+# the timing ECO (ROUTE_CORES).
+KIT_CORES := $(ROUTE_CORES)
 KIT := $(KIT_BUILD)/kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 

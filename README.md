@@ -251,7 +251,12 @@ Other targets:
 | `make views-fault` | the views check on a faulty copy of each view, which it must reject |
 
 Each stage saves its database in `build/register_cache` and is run again
-only when the content of its inputs or of its settings changes. Two
+only when the content of its inputs or of its settings changes. Global
+routing, detailed routing, the timing ECO and the kit update's ECO run on
+12 threads whatever `NUM_CORES` says (`ROUTE_CORES` in the make file), the
+other stages on `NUM_CORES` (8 by default), since the repairs and the
+routers repeat exactly only at one thread count; the routing stages need
+the machine alone (the detailed router peaks near 48 GB). Two
 settings serve a run whose routing is left unfinished: `DROUTE_END_ITER`
 (the last detailed-routing iteration, 64 by default) and `ECO_REPAIR=0`
 (the ECO stage passes the routed database on unrepaired). Run 7 used
