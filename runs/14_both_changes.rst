@@ -140,6 +140,100 @@ are the fill registers' scan inputs, whose chain hops run from the miss
 queues' read rows, as in the stalled repairs. This database went on to
 detailed routing on 12 threads.
 
+Detailed routing, stopped in its second pass
+============================================
+
+``make route`` ran on 12 threads, alone on the machine after the first
+minutes. Pin access took 2 minutes and track assignment 1. The first pass
+ended after 66 minutes with more violations than run 12's, and the second
+was slower in proportion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - run 12
+     - run 14
+   * - 1
+     - 69,417 in 43 min
+     - 82,373 in 66 min (peak 47.7 GB)
+   * - 2
+     - 15,331 in 74 min
+     - 64,513 at 30%, after 34 min (47.4 GB, 5 GB in swap)
+
+The first pass by class and layer, against run 12's::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1311      0   1800      0    197      0    201      0
+   EOL                  0   3962      0    707      0   1123      0    227      0     54      0     23
+   Metal Spacing     1270   1456      0   4078      0   2366      0   1186      0    237      0    102
+   Recheck             39   7897      0   6188      0   3429      0   1289      0    354      0     49
+   Short                0   3731    119   1451     66   2118    201   1409     45    512     20    251
+   eolKeepOut           0  23475      0   2485      0   5485      0   1146      0    228      0     84
+
+Against run 12 the M2 classes grew by 6 to 18%, the M3 ones by 12 to 43%
+and the M4 ones by 25 to 58%. With its first two passes half again as slow
+as run 12's, the whole route would have taken about five and a half hours,
+past the end of the working window, so it was stopped in its second pass
+and no routed database was written.
+
+The global routes of the two runs, summed by layer from their guides
+(``max(dx, dy)`` of each guide box, so a measure for comparison, not a
+wire length; clock nets are those of signal type CLOCK):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal, run 12 (um)
+     - signal, run 14 (um)
+     - change
+     - clock, run 12 (um)
+     - clock, run 14 (um)
+   * - M2
+     - 584,803
+     - 593,082
+     - +1.4%
+     - 29,467
+     - 30,486
+   * - M3
+     - 606,604
+     - 629,545
+     - +3.8%
+     - 37,440
+     - 37,488
+   * - M4
+     - 397,175
+     - 442,370
+     - +11.4%
+     - 29,084
+     - 28,091
+   * - M5
+     - 384,317
+     - 421,843
+     - +9.8%
+     - 24,076
+     - 19,241
+   * - M6
+     - 208,893
+     - 234,550
+     - +12.3%
+     - 3,792
+     - 3,197
+   * - M7
+     - 215,551
+     - 244,635
+     - +13.5%
+     - 2,752
+     - 1,725
+
+The clock wiring is about as before (3,650 clock nets against 3,037, with
+the gate copies), so the growth is in the signal nets' longer wires, on M4
+to M7. The router's first pass grew most on M4 and M3, while M6 and M7
+stand at 41% and 45% of their adjusted capacity. Two global-routing
+settings that move demand from M3 to M5 up to M6 and M7 were therefore
+tried on the same tree database (next section).
+
 .. image:: 14_congestion.png
 
 The congestion map of the third attempt's global route (``flow/grt.tcl``,

@@ -179,11 +179,11 @@ file.
    * - 14, fourth attempt (14_both_changes)
      - aa9db87 (flow c44cf47)
      - 24
-     - global routing without hold repair; detailed routing started
+     - global routing without hold repair; detailed routing stopped in its second pass
      - 118,222
      - 18,563 placed, 20,014 after global routing
      - -4.9 (global routing, one endpoint)
      - -0.005
      - -54.1 ps (FF, global routing, left to the timing ECO)
      - 0
-     - running
+     - 82,373 after the first pass (66 min)

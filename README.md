@@ -166,9 +166,14 @@ Open:
   registers' scan hops, and capped at 331 buffers it broke setup (-270.7
   ps). Without it (commit c44cf47) the stage ends at setup -4.9 ps on one
   endpoint and hold -54.1 ps at FF on those scan hops, which the timing ECO
-  is to mend on the routed database. Its detailed route was started on 12
-  threads; the ECO and sign-off have not run. The SRAM clock buffers still
-  stand 27 um from their pins, since the bank channels hold no rows.
+  is to mend on the routed database. Its detailed route on 12 threads
+  ended its first pass with 82,373 violations in 66 minutes (run 12:
+  69,417 in 43), most of the growth on M3 and M4, and was stopped in its
+  second pass, since at that pace it needed about five and a half hours.
+  The signal nets' global routes are 10 to 13% longer on M4 to M7 than run
+  12's, the clock nets' about the same. The ECO and sign-off have not run.
+  The SRAM clock buffers still stand 27 um from their pins, since the bank
+  channels hold no rows.
 * The spare slot and the dead-write stage remove the two worst setup
   classes of run 12 at the tree stage. The push decision still ends at the
   queues' tail, count and valid flops (-118.3 ps at SS before the repair at
