@@ -234,6 +234,36 @@ stand at 41% and 45% of their adjusted capacity. Two global-routing
 settings that move demand from M3 to M5 up to M6 and M7 were therefore
 tried on the same tree database (next section).
 
+Global-routing settings that move demand up
+-------------------------------------------
+
+Two settings ran the global-routing stage on run 14's tree database, side by
+side in build folders of their own, on 12 threads each (most of the global
+router is one thread), the second half beside a CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment M2, M3, M4-M5, M6-M7
+     - result
+   * - 0.50, 0.45, 0.25, 0.10 (the stage's setting, fourth attempt)
+     - 0 overflow after 18 extra rounds; the global route took 28 minutes
+   * - 0.50, 0.45, 0.30, 0.10
+     - overflow still open after 27 extra rounds and about 60 minutes,
+       stopped
+   * - 0.50, 0.50, 0.30, 0.10
+     - overflow still open after 26 extra rounds and about 60 minutes,
+       stopped
+
+With less capacity on M4 and M5 (and on M3), the router could not clear
+its overflow in the time that the whole stage took before, so neither
+setting was taken to detailed routing, and the stage's setting stands.
+Both runs were stopped before their repair, so they give no timing. The
+growth of the router's first pass on M3 and M4 is therefore not a matter of
+the layer split alone; the placement that makes the signal nets longer on
+M4 to M7 than in run 12 is the next thing to measure (wire by unit, as in
+run 8).
+
 .. image:: 14_congestion.png
 
 The congestion map of the third attempt's global route (``flow/grt.tcl``,
