@@ -1,6 +1,6 @@
-============================================================
-Run 14: both RTL changes through the tree and global routing
-============================================================
+====================================================================
+Run 14: both RTL changes to global routing, detailed routing stopped
+====================================================================
 
 Run 14 is the whole flow from synthesis on the RTL with the spare overflow
 slot and the dead-write count stage (commit aa9db87), with the clock gates
@@ -266,5 +266,5 @@ run 8).
 
 .. image:: 14_congestion.png
 
-The congestion map of the third attempt's global route (``flow/grt.tcl``,
-reduced to 400 pixels and 16 colours).
+The congestion map of the third attempt's global route, which the fourth
+repeated (``flow/grt.tcl``, reduced to 400 pixels and 16 colours).
