@@ -260,9 +260,65 @@ its overflow in the time that the whole stage took before, so neither
 setting was taken to detailed routing, and the stage's setting stands.
 Both runs were stopped before their repair, so they give no timing. The
 growth of the router's first pass on M3 and M4 is therefore not a matter of
-the layer split alone; the placement that makes the signal nets longer on
-M4 to M7 than in run 12 is the next thing to measure (wire by unit, as in
-run 8).
+the layer split alone, but of the placement that makes the signal nets
+longer on M4 to M7 than in run 12.
+
+Half-perimeter wire by unit after the tree
+------------------------------------------
+
+``scripts/wiring_by_unit.py --hpwl`` on the two tree databases (each net
+counted under the unit of its driver, as in run 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - run 12 (um)
+     - run 14 (um)
+     - change
+   * - ``u_write_overflow``
+     - 89,701
+     - 117,776
+     - +28,075 (+31%)
+   * - ``u_bypass_network``
+     - 252,774
+     - 268,516
+     - +15,742 (+6%)
+   * - ``u_scoreboard``
+     - 205,019
+     - 220,335
+     - +15,316 (+7%)
+   * - ``u_miss_replay``
+     - 50,568
+     - 65,113
+     - +14,545 (+29%)
+   * - ``u_cache_array``
+     - 173,743
+     - 187,025
+     - +13,282 (+8%)
+   * - ``u_fill_buffer``
+     - 79,374
+     - 68,133
+     - -11,241 (-14%)
+   * - banks
+     - 297,959
+     - 290,102
+     - -7,857 (-3%)
+   * - clock nets
+     - 62,797
+     - 54,186
+     - -8,611 (-14%)
+   * - all
+     - 1,353,977
+     - 1,422,491
+     - +68,514 (+5.1%)
+
+The overflow queues, which the spare slot grew from 12 to 13 slots with
+818 more cells (13,811 to 14,629), add the most wire, 31% more for 6% more
+cells, and the miss queues, whose RTL did not change, 29% more. Neither
+unit has a region of its own in the placement. Keeping each bus's
+overflow queue and each bank's miss queue together, beside its bank as the
+plan has it, is the next placement change to judge at global routing.
 
 .. image:: 14_congestion.png
 

@@ -1,6 +1,8 @@
 """Wire length, vias and pin density of a routed database, by unit and layer
 
 Run inside OpenROAD: openroad -python -no_splash -exit scripts/wiring_by_unit.py DB [PICTURE]
+With --hpwl before DB it gives the half-perimeter wire length of each unit's
+nets instead, for a database that is placed but not routed.
 """
 
 import collections
@@ -96,14 +98,64 @@ def write_png(path, pixels, width, height):
                    + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def net_hpwl(net, dbu):
+    xs = []
+    ys = []
+    for iterm in net.getITerms():
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            box = iterm.getInst().getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        xs.append(x)
+        ys.append(y)
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        xs.append((box.xMin() + box.xMax()) / 2)
+        ys.append((box.yMin() + box.yMax()) / 2)
+    if len(xs) < 2:
+        return 0.0
+    return (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
+
+
+def hpwl_by_unit(block, label, dbu):
+    hpwl = collections.Counter()
+    nets = collections.Counter()
+    cells = collections.Counter()
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(PHYSICAL):
+            cells[label.get(inst.getName(), "other")] += 1
+    for net in block.getNets():
+        if net.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        driver = next((iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        unit = "clock" if net.getSigType() == "CLOCK" else label.get(driver, "port" if driver is None else "other")
+        hpwl[unit] += net_hpwl(net, dbu)
+        nets[unit] += 1
+    if not nets:
+        sys.exit("wiring: the database has no signal nets")
+    print("unit cells nets hpwl_um um_per_net")
+    for unit in sorted(hpwl, key=lambda name: -hpwl[name]):
+        print(f"{unit} {cells[unit]} {nets[unit]} {hpwl[unit]:.0f} {hpwl[unit] / nets[unit]:.1f}")
+    print(f"total {sum(cells.values())} {sum(nets.values())} {sum(hpwl.values()):.0f} -")
+
+
 def main():
+    args = sys.argv[1:]
+    hpwl = bool(args) and args[0] == "--hpwl"
+    if hpwl:
+        args = args[1:]
+    if not args:
+        sys.exit("usage: wiring_by_unit.py [--hpwl] DB [PICTURE]")
     database = odb.dbDatabase.create()
-    database = odb.read_db(database, sys.argv[1])
+    database = odb.read_db(database, args[0])
     if database is None or database.getChip() is None:
-        sys.exit(f"wiring: cannot read {sys.argv[1]}")
+        sys.exit(f"wiring: cannot read {args[0]}")
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     label = label_cells(block)
+    if hpwl:
+        hpwl_by_unit(block, label, dbu)
+        return
 
     # Wiring by unit of the driver
     length = collections.defaultdict(collections.Counter)
@@ -165,7 +217,7 @@ def main():
               f"cell area {area[key] / tile_area:.0%}, {top}")
 
     # Picture of the units
-    if len(sys.argv) > 2:
+    if len(args) > 1:
         scale = 3
         die = block.getDieArea()
         width = int(die.xMax() / dbu * scale) + 1
@@ -184,7 +236,7 @@ def main():
             x = int((box.xMin() + box.xMax()) / 2 / dbu * scale)
             y = int((box.yMin() + box.yMax()) / 2 / dbu * scale)
             pixels[height - 1 - y][x] = COLOURS.get(unit, (128, 128, 128))
-        write_png(sys.argv[2], pixels, width, height)
+        write_png(args[1], pixels, width, height)
 
 
 main()
