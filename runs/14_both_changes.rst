@@ -316,9 +316,9 @@ counted under the unit of its driver, as in run 8):
 The overflow queues, which the spare slot grew from 12 to 13 slots with
 818 more cells (13,811 to 14,629), add the most wire, 31% more for 6% more
 cells, and the miss queues, whose RTL did not change, 29% more. Neither
-unit has a region of its own in the placement. Keeping each bus's
-overflow queue and each bank's miss queue together, beside its bank as the
-plan has it, is the next placement change to judge at global routing.
+unit has a region of its own in the placement. Regions for the overflow
+and miss queues, with the miss queues beside their banks as the plan has
+them, are the next placement change to judge at global routing.
 
 .. image:: 14_congestion.png
 
