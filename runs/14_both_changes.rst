@@ -320,6 +320,26 @@ unit has a region of its own in the placement. Regions for the overflow
 and miss queues, with the miss queues beside their banks as the plan has
 them, are the next placement change to judge at global routing.
 
+Placement regions for the queues, first trial
+---------------------------------------------
+
+``runs/probes/queue_regions.tcl``, sourced by ``flow/place.tcl`` ahead of
+global placement in a work tree of its own, gave each bus's overflow queue
+an inclusive region around its registers' centroid in run 14's placement,
+and the miss queue one between the tag CAM and the cache array, each square
+sized for its registers at 30% of its area (36 um for a bus's 1,079
+registers, 21 um for the miss queue's 360). The squares of buses 0 to 2
+overlap. Timing-driven global placement on 8 threads kept the groups'
+overflow at 2.52 (buses 0 to 2), 2.09 (bus 3) and 1.22 (miss queue) from
+about iteration 500 on, and then stopped::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+So the regions as drawn cannot hold their groups at the placement's
+density with the padding of one site a side; the next trial needs squares
+that do not overlap, drawn from the plan's positions and each group's
+padded area. No placed database came of it, and the flow is unchanged.
+
 .. image:: 14_congestion.png
 
 The congestion map of the third attempt's global route, which the fourth
