@@ -1,8 +1,8 @@
 # Trial: placement regions for the overflow and miss queues
 #
 # Sourced by flow/place.tcl ahead of global placement, in a work tree of its
-# own (the trial of run 14's record, section Placement regions for the
-# queues). Each bus's overflow queue keeps its registers in a square around
+# own (run 14's record, section Placement regions for the queues, first
+# trial). Each bus's overflow queue keeps its registers in a square around
 # their centroid in run 14's placement; the miss queue's registers go
 # between the tag CAM and the cache array at mid-height, as the plan places
 # them. Each square holds the unit's registers at 30% of its area, so the
