@@ -317,8 +317,9 @@ The overflow queues, which the spare slot grew from 12 to 13 slots with
 818 more cells (13,811 to 14,629), add the most wire, 31% more for 6% more
 cells, and the miss queues, whose RTL did not change, 29% more. Neither
 unit has a region of its own in the placement. Regions for the overflow
-and miss queues, with the miss queues beside their banks as the plan has
-them, are the next placement change to judge at global routing.
+and miss queues, with the miss queue between the tag CAM and the cache
+array as the specification places it (section Floorplan), are the next
+placement change to judge at global routing.
 
 Placement regions for the queues, first trial
 ---------------------------------------------
@@ -337,7 +338,7 @@ about iteration 500 on, and then stopped::
 
 So the regions as drawn cannot hold their groups at the placement's
 density with the padding of one site a side; the next trial needs squares
-that do not overlap, drawn from the plan's positions and each group's
+that do not overlap, drawn from the specification's floorplan and each group's
 padded area. No placed database came of it, and the flow is unchanged.
 
 .. image:: 14_congestion.png
