@@ -338,8 +338,8 @@ about iteration 500 on, and then stopped::
 
 So the regions as drawn cannot hold their groups at the placement's
 density with the padding of one site a side; the next trial needs squares
-that do not overlap, drawn from the specification's floorplan and each group's
-padded area. No placed database came of it, and the flow is unchanged.
+that do not overlap, drawn from the specification's floorplan and each
+group's padded area. No placed database came of it, and the flow is unchanged.
 
 .. image:: 14_congestion.png
 

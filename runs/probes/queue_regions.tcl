@@ -5,8 +5,9 @@
 # trial). Each bus's overflow queue keeps its registers in a square around
 # their centroid in run 14's placement; the miss queue's registers go
 # between the tag CAM and the cache array at mid-height, as the
-# specification places them (section Floorplan). Each square holds the unit's registers at 30% of its area, so the
-# gates on their nets have room beside them. The regions are inclusive:
+# specification places them (section Floorplan). Each square holds the
+# unit's registers at 30% of its area, so the gates on their nets have room
+# beside them. The regions are inclusive:
 # other cells may sit in them too.
 set region_density 0.30
 set queue_regions {
