@@ -171,7 +171,14 @@ Open:
   69,417 in 43), most of the growth on M3 and M4, and was stopped in its
   second pass, since at that pace it needed about five and a half hours.
   The signal nets' global routes are 10 to 13% longer on M4 to M7 than run
-  12's, the clock nets' about the same. The ECO and sign-off have not run.
+  12's, the clock nets' about the same. By unit, after the tree, the
+  overflow queues' nets are 31% longer than in run 12 and the miss queues'
+  29%, with no region of their own in the placement. Two global-routing
+  settings with less capacity on M3 to M5 did not clear their overflow,
+  and a first trial of placement regions for the queues stopped in global
+  placement (GPL-0305, overlapping regions). The flow is unchanged by
+  them; cutting the queues' wire, judged at global routing, comes before
+  the next detailed route. The ECO and sign-off have not run on run 14.
   The SRAM clock buffers still stand 27 um from their pins, since the bank
   channels hold no rows.
 * The spare slot and the dead-write stage remove the two worst setup
