@@ -232,11 +232,11 @@ each, and each step's log is printed whole when it ends. From a clean
 checkout with an empty HOME it passed 7 of 7 steps in 29.0 minutes
 (1,739 s) on this machine (commit 47ca355, which pins the routing stages'
 threads in the make file), beside two global-routing runs and a placement
-trial; the commits after it change run records, probes and the wiring
-script, which CI does not run. The placement lane is the long pole (1,548
-s there, 1,360 s on commit aa9db87 beside other runs). A trial with that
-lane on eight threads took 1,377 s for it and 1,584 s in all, so its
-threads are not what limits it (synthesis's ABC alone takes over seven
+trial; the commits after it change this README, run records, probes and
+the wiring script, which CI does not run. The placement lane is the long
+pole (1,548 s there, 1,360 s on commit aa9db87 beside other runs). A trial
+with that lane on eight threads took 1,377 s for it and 1,584 s in all, so
+its threads are not what limits it (synthesis's ABC alone takes over seven
 minutes on one), and CI stays on four.
 
 Other targets:
