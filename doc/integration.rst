@@ -81,12 +81,18 @@ read the abstract and the three Liberty files back. ``make views-fault`` feeds
 the check a copy with one fault in each view, and passes only if every fault
 is rejected.
 
-On run 7's final database (flow of commit 3e50582), the views flow of
-commit 2856935 passed that check and the fault test. With ``-j3``, ``make
-views`` took 10.5 minutes, of which three were the correlation below. The
-largest session, at 2.9 GB, wrote the func constraints, which time the block
-at all three corners. Each corner's session, which extracts the block and
-writes its timing model, took under five minutes and 2.6 GB.
+On run 17's final database (run 16's route taken to the GDS without the
+timing ECO, RTL aa9db87), ``make views`` of this commit passed that check.
+Its sessions ran one after another on 4 threads: the netlists, abstract and
+pin order in 47 s (1.5 GB), the func and shift constraints in 77 and 63 s
+(3.0 and 2.8 GB), each corner's SPEF and timing model in 4 min 13 s to 4
+min 15 s (2.6 GB), and each side of the correlation below in about two
+minutes (2.6 GB). The first run of the check on this database failed its
+GDS item on a sound stream: the check read the HEADER record's version as
+the next record's length, so no structure name was found. The check now
+reads the whole HEADER record first. On run 7's final database (flow of
+commit 3e50582), the views flow of commit 2856935 had passed the check and
+the fault test.
 
 Pin order
 =========
@@ -246,7 +252,8 @@ netlist and the corner's SPEF, and through the model with the abstract. Both
 sides take the written func constraints with the port delays counted from the
 clock port, and the model side applies the parent's derate as above. The
 table gives by how much the model's slack exceeds the flat slack, in ps,
-from the smallest to the largest over the ports (run 7):
+from the smallest to the largest over the ports (run 17; run 7 gave the
+same picture, within 2 ps on the inputs and 12 ps at ``hrdata[29]``):
 
 .. list-table::
    :header-rows: 1
@@ -257,24 +264,24 @@ from the smallest to the largest over the ports (run 7):
      - output setup
      - output hold
    * - SS
-     - 10.7 to 29.9
-     - 10.4 to 29.5
-     - 0.3 to 3.2
-     - 19.2 to 373.0
+     - 12.2 to 31.0
+     - 11.8 to 30.7
+     - 0.3 to 2.9
+     - 20.8 to 366.2
    * - TT
-     - 7.7 to 21.9
-     - 7.7 to 22.5
-     - 0.2 to 2.9
-     - 12.8 to 250.5
+     - 8.9 to 22.6
+     - 8.7 to 22.8
+     - 0.2 to 2.5
+     - 13.8 to 241.2
    * - FF
-     - 5.9 to 17.5
-     - 6.1 to 18.1
-     - 0.2 to 3.3
-     - 9.7 to 191.7
+     - 6.9 to 18.3
+     - 6.9 to 18.7
+     - 0.2 to 2.4
+     - 10.1 to 179.6
 
 The model is optimistic throughout. The largest input figures are at
 ``wb_data``, and the largest hold figure is at ``hrdata[29]``, whose earliest
-path is far shorter than its latest. So we ask the parent to keep 30 ps of
+path is far shorter than its latest. So we ask the parent to keep 31 ps of
 margin at SS (23 ps at TT, 19 ps at FF) on setup and hold into the block's
 inputs, or to time that boundary flat, and to judge hold from the block's
 outputs only flat. Flat timing of the block takes the netlist, the corner's

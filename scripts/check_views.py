@@ -447,7 +447,9 @@ def check_gds(path, source):
         result("gds", False, f"{path} is missing")
         return
     with open(path, "rb") as stream:
+        # The HEADER record: its length of 6, its type and the 2-byte version
         header = stream.read(4)
+        stream.read(2)
         names = set()
         while True:
             record = stream.read(4)
