@@ -128,7 +128,7 @@ grt: $(BUILD)/grt.odb
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(SDC_FILES) $(GRT_SCRIPTS) -- "$(TOOL_VERSIONS)"
 
-$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco.odb: private override NUM_CORES := $(ROUTE_CORES)
+$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco_grt.odb $(BUILD)/eco.odb: private override NUM_CORES := $(ROUTE_CORES)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -148,18 +148,26 @@ $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	env $(ROUTER_ALLOCATOR) $(OPENROAD) -log $(BUILD)/logs/droute.log flow/droute.tcl
 	STAGE=routed $(OPENROAD) -log $(BUILD)/logs/routed_report.log flow/stage_report.tcl
 
-# Timing ECO on the routed database
-ECO_SCRIPTS = flow/setup.tcl flow/eco.tcl flow/vt_swap.tcl flow/eco_changes.tcl flow/grt_layers.tcl flow/route_changed.tcl flow/eco_route.tcl
+# Timing ECO on the routed database: the repair and its incremental global
+# routing, then the detailed routing of the nets that it left without wires,
+# each redone only when its own inputs change
+ECO_SCRIPTS = flow/setup.tcl flow/eco.tcl flow/vt_swap.tcl flow/eco_changes.tcl flow/grt_layers.tcl
+ECO_ROUTE_SCRIPTS = flow/setup.tcl flow/eco_route.tcl flow/eco_changes.tcl flow/route_changed.tcl
 
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/routed.odb $(SDC_FILES) $(ECO_SCRIPTS) -- "DROUTE_END_ITER=$(DROUTE_END_ITER)" \
-	  "ECO_REPAIR=$(ECO_REPAIR)" "$(JEMALLOC)" "$(TOOL_VERSIONS)"
+	@flow/stamp.sh $@ $(BUILD)/routed.odb $(SDC_FILES) $(ECO_SCRIPTS) -- "ECO_REPAIR=$(ECO_REPAIR)" "$(TOOL_VERSIONS)"
 
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+$(BUILD)/eco_grt.odb: $(BUILD)/eco.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+
+$(BUILD)/eco_route.stamp: $(BUILD)/eco_grt.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/eco_grt.odb $(ECO_ROUTE_SCRIPTS) -- "DROUTE_END_ITER=$(DROUTE_END_ITER)" \
+	  "$(JEMALLOC)" "$(TOOL_VERSIONS)"
+
+$(BUILD)/eco.odb: $(BUILD)/eco_route.stamp
 	env $(ROUTER_ALLOCATOR) ECO_ROUTE_IN=eco_grt.odb ECO_ROUTE_OUT=eco.odb ECO_ROUTE_REPORT=eco \
 	  $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl
 	STAGE=eco $(OPENROAD) -log $(BUILD)/logs/eco_report.log flow/stage_report.tcl

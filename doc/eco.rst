@@ -143,9 +143,9 @@ database that sign-off never saw.
        change reaches (``flow/eco_changes.tcl``), routes those globally, and
        writes ``kit_grt.odb``
    * - ECO routing (``flow/eco_route.tcl``)
-     - in a session of its own, under jemalloc: routes in detail the nets
-       left without wires, and stops on any antenna violation or unrouted
-       net
+     - in a session of its own, under jemalloc: takes the wires off the
+       scan-enable nets, routes in detail the nets left without wires, and
+       stops on any antenna violation or unrouted net
    * - finish
      - the flow's own finishing stage on the ECO's folder: filler, supply and
        row checks, final database, DEF and netlist
@@ -172,7 +172,13 @@ to a pin swap is routed again, and so are the nets of a removed cell.
 If the router stops with
 DRT-1231 (a pin without an access point) on a net that the repair did not
 touch, the stage removes that net's wires too and routes again, up to three
-times. The stage runs on 12 threads, fixed in the make file as for the
+times. On run 16's timing ECO it stopped so three times, each time at the
+SE pin of an untouched scan flop on a wired scan-enable net, and each retry
+repeated the 45-minute first pass (runs/17_eco_route.rst). The cause inside
+the router was not found, so the stage now takes the wires off all 235
+scan-enable nets (18,738 pins, 4% of the block's) before it routes; they are
+timed in shift mode only, at 10 ns. Whether that clears DRT-1231 has not yet
+been seen on a whole ECO route. The stage runs on 12 threads, fixed in the make file as for the
 timing ECO (``ROUTE_CORES``), since the repair and the router give the same
 result only at the same thread count. Note that the detailed router's first
 pass visits the whole block even for an ECO: on run 12's route it covered a

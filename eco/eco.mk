@@ -65,18 +65,24 @@ $(KIT_BUILD)/reports/start.rpt: $(KIT_BUILD)/start.spef
 KIT_ECO_DB = $(if $(filter 0,$(KIT_ECO_ROUTE)),$(KIT_BUILD)/kit_grt.odb,$(KIT_BUILD)/eco.odb)
 
 $(KIT_BUILD)/eco.stamp: $(KIT_BUILD)/start.spef FORCE
-	@flow/stamp.sh $@ $(KIT_START) $(KIT_BUILD)/start.spef $(KIT)/capacitance.log flow/setup.tcl flow/kit_update.tcl flow/vt_swap.tcl flow/eco_changes.tcl flow/grt_layers.tcl flow/route_changed.tcl \
+	@flow/stamp.sh $@ $(KIT_START) $(KIT_BUILD)/start.spef $(KIT)/capacitance.log flow/setup.tcl flow/kit_update.tcl flow/vt_swap.tcl flow/eco_changes.tcl flow/grt_layers.tcl \
 	  $(SDC_FILES) -- "KIT_CORES=$(KIT_CORES)" "$(TOOL_VERSIONS)"
 
 $(KIT_BUILD)/kit_grt.odb: $(KIT_BUILD)/eco.stamp
 	$(KIT_OPENROAD) -log $(KIT_BUILD)/logs/kit_update.log flow/kit_update.tcl
 
-$(KIT_BUILD)/eco.odb: $(KIT_BUILD)/kit_grt.odb flow/setup.tcl flow/eco_route.tcl flow/route_changed.tcl
+$(KIT_BUILD)/route.stamp: $(KIT_BUILD)/kit_grt.odb FORCE
+	@flow/stamp.sh $@ $(KIT_BUILD)/kit_grt.odb $(ECO_ROUTE_SCRIPTS) -- "KIT_CORES=$(KIT_CORES)" "$(JEMALLOC)" "$(TOOL_VERSIONS)"
+
+$(KIT_BUILD)/eco.odb: $(KIT_BUILD)/route.stamp
 	env $(ROUTER_ALLOCATOR) ECO_ROUTE_IN=kit_grt.odb ECO_ROUTE_OUT=eco.odb ECO_ROUTE_REPORT=kit_eco \
 	  $(KIT_OPENROAD) -log $(KIT_BUILD)/logs/kit_route.log flow/eco_route.tcl
 
 # Filler, final views and GDS, by the flow's own finishing stage
-$(KIT_BUILD)/final.odb: $(KIT_BUILD)/eco.odb flow/setup.tcl flow/finish.tcl
+$(KIT_BUILD)/finish.stamp: $(KIT_BUILD)/eco.odb FORCE
+	@flow/stamp.sh $@ $(KIT_BUILD)/eco.odb $(FINISH_SCRIPTS) -- "$(TOOL_VERSIONS)"
+
+$(KIT_BUILD)/final.odb: $(KIT_BUILD)/finish.stamp
 	$(KIT_OPENROAD) -log $(KIT_BUILD)/logs/finish.log flow/finish.tcl
 
 $(KIT_BUILD)/final.gds: $(KIT_BUILD)/final.odb flow/gds.sh

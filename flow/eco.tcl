@@ -115,7 +115,6 @@ global_connect
 # the nets that still have theirs as they are. It routes no net without a
 # guide, so such a net stops the stage here.
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-source [file dirname [info script]]/route_changed.tcl
 require_guides [$block getNets]
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl),

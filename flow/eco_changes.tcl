@@ -195,3 +195,20 @@ proc eco_unwire {block record} {
   }
   return $unwired
 }
+
+# The detailed router routes no net without a guide. An ECO that leaves a
+# signal net without wires and without guides stops here, before detailed
+# routing.
+proc require_guides {nets} {
+  set unguided {}
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {$unguided ne {}} {
+    error "[llength $unguided] nets without wires and without guides, the first [lrange $unguided 0 4]"
+  }
+  puts "require_guides: [llength $nets] nets, each routed or with guides"
+}

@@ -1,4 +1,5 @@
-# Detailed routing of an ECO: the nets that the ECO left without wires
+# Detailed routing of an ECO: the nets that the ECO left without wires, and
+# the scan-enable nets (flow/route_changed.tcl says why)
 #
 # Reads $build/$ECO_ROUTE_IN, whose changed nets have guides, and writes
 # $build/$ECO_ROUTE_OUT. It runs in a session of its own, since the make
@@ -8,6 +9,7 @@
 # same start ran through (runs/15_density_cap.rst).
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_changes.tcl
 source [file dirname [info script]]/route_changed.tcl
 
 read_db $build/$::env(ECO_ROUTE_IN)
@@ -26,6 +28,7 @@ if {$unwired == 0} {
   exit
 }
 
+unwire_scan_enable
 route_changed $build/reports/$::env(ECO_ROUTE_REPORT)_drc.rpt
 set antennas [check_antennas -report_file $build/reports/$::env(ECO_ROUTE_REPORT)_antennas.rpt]
 # The antenna repair is global-router code, which is not run under jemalloc

@@ -167,7 +167,6 @@ global_connect
 
 # Guides for the changed nets only, as in the timing ECO stage
 global_route -end_incremental -congestion_report_file $build/reports/kit_eco_congestion.rpt
-source [file dirname [info script]]/route_changed.tcl
 require_guides [$block getNets]
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl),

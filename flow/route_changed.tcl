@@ -34,19 +34,38 @@ proc route_changed {report} {
   }
 }
 
-# The detailed router routes no net without a guide. An ECO that leaves a
-# signal net without wires and without guides stops here, before detailed
-# routing.
-proc require_guides {nets} {
-  set unguided {}
-  foreach net $nets {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
-        && [$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend unguided [$net getName]
+# The scan-enable nets of the scan flops lose their wires before an ECO's
+# detailed routing. On run 16's timing ECO the router stopped with DRT-1231
+# three times, each time at the SE pin of an untouched SDFHx1 on a wired
+# scan-enable net, 45 minutes into a first pass that each retry repeats
+# (runs/17_eco_route.rst). The cause inside the router was not found. The
+# scan-enable nets carry 18,738 pins on 235 nets, 4% of the block's pins,
+# and are timed in shift mode only, at 10 ns, so routing them again costs
+# the mission mode nothing. Returns the number of nets unwired.
+proc unwire_scan_enable {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || ![string match SDF* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "scan flop [$inst getName] has no net on SE"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {[dict size $nets] == 0} {
+    error "no scan flop found: the scan-enable nets cannot be unwired"
+  }
+  set unwired 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
   }
-  if {$unguided ne {}} {
-    error "[llength $unguided] nets without wires and without guides, the first [lrange $unguided 0 4]"
-  }
-  puts "require_guides: [llength $nets] nets, each routed or with guides"
+  require_guides [dict values $nets]
+  puts "unwire_scan_enable: [dict size $nets] scan-enable nets, $unwired of them unwired"
+  return $unwired
 }

@@ -13,7 +13,7 @@
 #         the net and back, after the start
 # CLEAR   1: the touched nets' guides are taken off before the start
 # DRT     1: the detailed router runs on the result
-# It ends with the project's require_guides check (flow/route_changed.tcl).
+# It ends with the project's require_guides check (flow/eco_changes.tcl).
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -106,7 +106,7 @@ foreach net [$block getNets] {
 }
 puts "probe: ORDER=$::env(ORDER) MARK=$::env(MARK) CLEAR=$::env(CLEAR): $rerouted touched nets with a new guide count,\
   [without_guides [dict values $touched]] without guides, $untouched_changed untouched nets with a new guide count"
-source [file dirname [file dirname [file normalize [info script]]]]/../flow/route_changed.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/../flow/eco_changes.tcl
 if {[catch {require_guides [dict values $touched]} message]} {
   puts "probe: require_guides failed: $message"
 }
