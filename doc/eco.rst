@@ -275,6 +275,110 @@ every figure of that run is open.
      - 
      - open
 
+Trial on run 17
+---------------
+
+The closed database does not exist yet. The trial below ran on a copy of
+run 17's final database, which is run 16's clean route of the current RTL
+taken to the GDS without the timing ECO (runs/17_eco_route.rst): ``make
+kit-eco KIT_ECO_ROUTE=0 KIT_START=<copy>/final.odb
+KIT_START_DEF=<copy>/final.def`` on commit acc8d0a's scripts for the kit
+update (the same as commit 40e7200's), in 20 min 33 s on 12 threads. It
+ended after the incremental global route, so no figure after the ECO is
+extracted, and IR drop, DRC and LVS were not run after it. The database
+holds no banned instance, before the ECO or after it.
+
+Worst slack in ps, and TNS where it is negative, of run 17's final
+database: with the kit's rules from sign-off's run on it, and with the
+raised capacitance from the trial's start timing (``flow/kit_report.tcl``,
+one OpenROAD run for each mode and corner). The two come from different
+timing set-ups: on the functional setup at SS the flow's own report with
+the kit's rules also gives -102.3 ps, but the shift-mode setup figures
+differ by about 430 ps between the two set-ups, so only the functional rows
+compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, kit (sign-off)
+     - setup, raised
+     - hold, kit (sign-off)
+     - hold, raised
+   * - func, SS
+     - -102.3 (TNS -9,545)
+     - -135.6 (TNS -28,858)
+     - -26.1
+     - -30.4 (TNS -73.6)
+   * - func, TT
+     - +152.8
+     - +114.4
+     - -26.6
+     - -31.8 (TNS -124.7)
+   * - func, FF
+     - +252.0
+     - +216.4
+     - -35.3 (TNS -342.5)
+     - -37.2 (TNS -484.3)
+   * - shift, SS
+     - +4,660.3
+     - +4,227.3
+     - -26.1
+     - -25.6 (TNS -42.9)
+   * - shift, TT
+     - +4,771.0
+     - +4,460.1
+     - -26.6
+     - -27.6 (TNS -82.7)
+   * - shift, FF
+     - +4,825.1
+     - +4,586.7
+     - -35.3
+     - -36.6 (TNS -190.3)
+
+The raised capacitance takes 33.3 ps from the worst functional path at SS,
+inside the 26 to 39 ps from which the specification derives the timing
+ECO's margin of 40 ps (Timing budget, Kit-update margin). Under it, 2,459
+pins break a slew limit at SS (1,127 at TT, 1,297 at FF), against 1,903 at
+sign-off with the kit's rules, and none a capacitance limit.
+
+The ECO stage's repair, on the extracted values for the unchanged nets and
+global-route estimates for the nets that it changed, at SS and FF in one
+OpenROAD run: six rounds of threshold swaps on 3,039 cells (setup -135.6 to
+-73.8 ps), 255 buffers on 324 nets for slew, 2 buffers in the setup pass
+with buffering, and 449 hold buffers. It ends at setup +5.0 ps at SS (the
+stage's margin) and +273.7 ps at FF, hold +11.7 ps at SS and +8.0 ps at FF,
+with 198 slew misses left on its estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - changes against run 17's final database
+     - count
+   * - banned instances before, after
+     - 0, 0
+   * - cells added (buffers)
+     - 706
+   * - cells removed
+     - 0
+   * - cells resized in place (threshold swaps included)
+     - 3,054
+   * - cells moved
+     - 24
+   * - cells whose pins changed nets
+     - 3,490 (not counted as changed)
+   * - changed, of 127,878 standard cells (``scripts/eco_changes.py``)
+     - 3,830 (3.00%)
+   * - nets left to the detailed router
+     - 1,754
+
+The count takes the 127,878 standard cells of the final DEF, filler and
+tap cells left out; the taps and the eight SRAMs are checked apart, and
+none changed. The ECO removes the filler and places it again, and the
+filler is not counted.
+Sign-off's ``frozen`` figures were not taken on this trial, since it has no
+final database of its own.
+
 Trial on run 7
 --------------
 

@@ -221,3 +221,16 @@ file.
      - -36.8 ps (FF, routed); +8.0 ps in the ECO's repair
      - 0
      - 0 router violations after the tenth pass (4 h 08 min)
+   * - 17 (17_eco_route)
+     - aa9db87 (run 16's route; make eco and make gds ECO_REPAIR=0 on
+       40e7200)
+     - 24
+     - the timing ECO's detailed route stopped on DRT-1231 three times and
+       ended by hand; run 16's route to the GDS without the ECO, signed off
+     - 117,440
+     - 18,499 placed, 20,044 routed
+     - -102.3 (sign-off, SS)
+     - -9.55
+     - -35.3 ps (FF, sign-off, 37 endpoints)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)

@@ -9,16 +9,16 @@ register_cache,bench_peak_backing_reads_per_cycle,8
 register_cache,bench_sustained_end_ns,1894.9
 register_cache,bench_sustained_start_ns,180.6
 register_cache,bench_writebacks_per_cycle,4
-register_cache,cell_area_um2,19714.8
+register_cache,cell_area_um2,20044
 register_cache,core_area_um2,38754.2
 register_cache,die_area_um2,40498
-register_cache,excepted_endpoints,4276
+register_cache,excepted_endpoints,4360
 register_cache,exceptions,16
-register_cache,hold_slack_ns,-0.024897
+register_cache,hold_slack_ns,-0.035262
 register_cache,max_delays_ns,15.1429
 register_cache,period_ns,1.14286
-register_cache,power_mw,94.8435
-register_cache,setup_slack_ns,-0.141626
-register_cache,synth_cells,116521
-register_cache,timed_endpoints,76278
-register_cache,wire_length_um,1.71623e+06
+register_cache,power_mw,96.0796
+register_cache,setup_slack_ns,-0.102329
+register_cache,synth_cells,117704
+register_cache,timed_endpoints,78096
+register_cache,wire_length_um,1.7067e+06

@@ -1,0 +1,227 @@
+==========================================================================
+Run 17: the timing ECO's route of run 16, stopped on DRT-1231; run 16's
+route taken to the GDS and signed off without the ECO
+==========================================================================
+
+Run 17 has two parts. The first is ``make eco`` on commit 40e7200, the
+timing ECO on run 16's clean route (RTL aa9db87), whose detailed route
+stopped three times on DRT-1231 and was ended by hand. The second is ``make
+gds ECO_REPAIR=0`` on the same commit, which takes run 16's route to the
+GDS unrepaired, and ``signoff run signoff/register_cache.toml --record -j
+8`` on it, the first sign-off figures of the current RTL. The hand-off
+views and a trial of the kit update were built from that database.
+
+Timing ECO, repair session
+==========================
+
+``flow/eco.tcl`` ran in about 8 minutes on 12 threads and repeated the
+trial of runs/16_routed.rst exactly: six rounds of threshold swaps (3,661
+swaps on 3,575 cells, setup -102.3 to -40.8 ps), 157 buffers on 233 nets
+from ``repair_design``, one buffer in the setup repair, 493 hold buffers,
+and the same change classes (125,630 cells as they were, 3,575 of another
+flavour, 2,997 with changed pin nets, 81 resized, 34 moved, 651 added, 997
+nets unwired by the classes, 1,649 without wires when routing started).
+
+Timing ECO, detailed route
+==========================
+
+``flow/eco_route.tcl`` (12 threads, jemalloc) routed the 1,649 nets. The
+router's first pass visits the whole block even for an ECO, and its pin
+access took about a minute. The stage's recovery (``route_changed`` of
+commit 58f3901) worked as meant: it read the pins from the router's log
+lines, took their nets' wires off and started the router again in the same
+session. But each start repeats the whole first pass, and each pass found
+another pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - DRT-1231 at the SE pin of
+     - net (pins)
+     - where in the first pass
+     - time of the round
+   * - 1
+     - ``u_write_overflow.g_bus[1].g_entry[6].data[27]``,
+       ``u_cache_array.g_entry[20].data[0]``
+     - net18066 (92), net18039 (81)
+     - the 60% and 70% batches; 9,131 violations at 60%
+     - 34 min
+   * - 2
+     - ``u_cache_array.t2_data[231]``
+     - net18034 (86)
+     - the last batch, after 90%
+     - 48 min
+   * - 3
+     - (ended by hand at 30% of the pass)
+     -
+     - 27,216 violations counted since round 1
+     - 21 min
+
+::
+
+   Completing 60% with 9131 violations.
+   elapsed time = 00:23:51, memory = 22070.13 (MB).
+   [ERROR DRT-1231] Pin u_write_overflow.g_bus\[1\].g_entry\[6\].data\[27\]$_DFF_P_/SE does not have access point
+   Completing 70% with 9131 violations.
+   elapsed time = 00:28:15, memory = 37230.89 (MB).
+   [ERROR DRT-1231] Pin u_cache_array.g_entry\[20\].data\[0\]$_DFF_P_/SE does not have access point
+   route_changed: DRT-1231, 2 more nets rerouted: net18066 net18039
+   ...
+   Completing 90% with 21732 violations.
+   elapsed time = 00:43:34, memory = 30281.54 (MB).
+   [ERROR DRT-1231] Pin u_cache_array.t2_data\[231\]$_DFF_P_/SE does not have access point
+   route_changed: DRT-1231, 1 more nets rerouted: net18034
+
+The router's violation count ran on from round to round (round 2 began its
+first pass at 9,131), so the figures of rounds 2 and 3 are totals since
+round 1. The peak was 44.8 GB. The run was ended in round 3 at 1 h 43 min:
+a fourth DRT-1231 would have ended the stage anyway, and the passes after
+the first were still to come (the clean route of run 16 needed 3 h 26 min
+for its passes after the first).
+
+Diagnosis
+---------
+
+* All three pins are the SE pins of SDFHx1 flops that the ECO did not
+  touch, on scan-enable nets that kept their wires (91, 80 and 85 SE pins
+  each). The flops are where they were, and none has a changed neighbour
+  within 2 um but for flavour swaps of the same shapes.
+* In the router's code, DRT-1231 is raised when a net's wire ends on a pin
+  inside a worker's box while none of the pin's access points of the
+  instance's class lies in that box. The router finds a net's pins from its
+  existing wires in every pass after the first, and in the first pass too
+  when it starts on routed nets, as an ECO does; the first pass of a fresh
+  route takes them from the guides. Run 16's clean route never met the
+  error in its nine later passes.
+* The three pins have their preferred access points in the ECO's database.
+  A probe (``runs/probes/pin_access_touch.tcl``) looked for every wire point
+  on a pin among the access points of its master pin: on run 16's ECO
+  database after the router's pin access, all 499,918 pins on wired nets
+  were met at an access point, the three included (554 s, 2.4 GB). The
+  probe cannot tell an access point of the instance's own class from one of
+  another class of the same master, since the Tcl interface gives no class
+  for an access point, so it does not predict the error. The cause inside
+  the router was not found.
+
+Change
+------
+
+* ``flow/eco_route.tcl`` now takes the wires off every scan-enable net of
+  the scan flops (235 nets, 18,738 pins, of which 196 still had wires on
+  this database) before it routes, by ``unwire_scan_enable`` in
+  ``flow/route_changed.tcl``. These nets are timed in shift mode only, at
+  10 ns. The procedure stops on a scan flop without a net on SE, and on a
+  block without scan flops (seen on the flow's gcd example). The recovery
+  from DRT-1231 stays, for pins of other nets.
+* The make file splits the timing ECO in two stages with their own stamps:
+  the repair session (``eco_grt.odb``) and the detailed route
+  (``eco.odb``), so that a change to the routing scripts no longer repeats
+  the repair. ``require_guides`` moved to ``flow/eco_changes.tcl``, which
+  both sessions read. The kit update's route and finish got stamps too.
+* Whether unwiring the scan-enable nets clears DRT-1231 is not yet known.
+
+GDS of run 16's route without the ECO
+=====================================
+
+``make gds ECO_REPAIR=0`` took 10 min 32 s (the unchanged database through
+the ECO's report, the finish with 539,017 filler cells, and the GDS of
+671,334 instances of 209 cells and 2,110,156 vias). The stage report is
+run 16's: setup -102.3 ps at SS (TNS -9.54 ns), +252.0 ps at FF, hold -30.4
+ps at SS and -36.8 ps at FF, 127,878 cells, 56.89%.
+
+Sign-off
+========
+
+``signoff run signoff/register_cache.toml --record -j 8``, started on
+commit 40e7200 with this build (``flow_build`` as in the configuration;
+the commits made while it ran change no file that it reads), in 63 min 4 s,
+beside the views and the kit trial below:
+
+::
+
+   SIGNOFF FAIL register_cache (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12 (older RTL, no ECO)
+     - run 17 (current RTL, no ECO)
+   * - setup at SS, func and shift
+     - -141.6 ps, 425 endpoints, -13.52 ns
+     - -102.3 ps, 447 of 38,596 endpoints, -9.55 ns (from
+       ``u_source_stage.fr1_tag[34]`` into the dead-write filter's cached
+       stage)
+   * - hold at SS, TT, FF
+     - -1.3, -14.7, -24.9 ps
+     - -26.1 ps (5 endpoints), -26.6 ps (10), -35.3 ps (37, -0.34 ns), on
+       scan inputs (``scan_in[6]`` into the fill buffer, the bypass's
+       ``wb2_tag[22]`` into the scoreboard's ``update_evict_tag[5]``)
+   * - slew over 320 ps at SS, TT, FF
+     - 1,767, 865, 1,044 pins
+     - 1,903, 911, 1,112 pins; the worst four (0.97 ns) are loads of the
+       placement buffer ``place10905``, a BUFx2 with seven loads on a long
+       net
+   * - clock-pin slew at TT
+     - 129.7 ps at 23 pins
+     - 42.0 ps at ``u_scoreboard.g_group[39].group_cached[7]``, none of
+       18,738 pins over 60 ps (the probe of runs/16_routed.rst had 42.0 ps
+       at a flop of the same group)
+   * - port-register skew, func
+     - pass
+     - fail: 58.6 ps at SS (60.4 at TT, 62.3 at FF) against 57.1 ps, at 1
+       of 828 port registers, ``u_counters.low_count[73]``, the head of scan
+       chain 0, clocked 58.6 ps after the port registers' mean
+   * - static IR drop
+     - 1.23% VDD, 1.17% VSS
+     - 1.24% VDD (at bank 1), 1.17% VSS
+   * - routing, DRC, LVS
+     - pass
+     - pass: no rule violation, short or open (127,681 signal nets), no
+       signal above M7; 258 rules on the sampled windows
+   * - power at TT, workload
+     - 94.8 mW
+     - 96.1 mW
+
+Setup, hold and slew are as the routed stage report gave them, since no
+repair ran after the route. The clock-pin slew is the first sign-off figure
+of the gates copied by cluster (commit 376eaab): it passes, so its pending
+row was removed. The port-register skew is a new miss: the scan stitch
+chooses each chain's head by place, and chain 0's head is a counter flop
+late on the tree. Every figure is in ``runs/signoff.csv``.
+
+Hand-off views
+==============
+
+``make views`` of commit 0d6fd17 on this final database, in 16 min 23 s
+and 6 min 48 s (the second run after the fix below): see the integration
+notes for the session times and the correlation. The first run of the views' check failed its GDS item on a
+sound stream, a fault of the check (it read the HEADER record's version as
+the next record's length), mended in that commit; ``make views-fault``
+then saw every faulty view rejected.
+
+Kit update, trial to global routing
+===================================
+
+``make kit-eco KIT_ECO_ROUTE=0`` with ``KIT_START`` on a copy of this
+final database (so that make did not rebuild the closed database, whose
+ECO stamp had changed), in 20 min 33 s on 12 threads. It is a trial on a
+database that is not closed, not the kit update itself.
+
+* Banned cells: the six smallest SLVT four-input AOI and OAI cells
+  (AOI211xp5, AOI22xp33, AOI31xp33, OAI211xp5, OAI22xp33, OAI31xp33), 0
+  instances before and after.
+* What-if with the raised capacitance at SS, func: setup -135.6 ps (TNS
+  -28.86 ns) against the closed figure of -102.3 ps, so the update takes
+  33.3 ps from the worst path, inside the 26 to 39 ps that the
+  specification's margin was derived from (Timing budget, Kit-update
+  margin). Hold -30.4 ps at SS, -37.2 ps at FF; 2,459 slew misses at SS.
+* The stage's repair: six rounds of threshold swaps (3,039 cells, -135.6 to
+  -73.8 ps), 255 buffers on 324 nets for slew, 2 buffers for setup and 449
+  for hold; setup +5.0 ps at SS (its margin), hold +11.7 ps at SS and +8.0
+  ps at FF, 198 slew misses left on the stage's estimates.
+* Changes against the final database by ``scripts/eco_changes.py``: 3,830
+  of 127,878 standard cells (3.00%, at most 5%), of which 706 added, 3,054
+  resized (threshold swaps included) and 24 moved; no tap or macro changed.
+  1,754 nets are left to the detailed router, which the trial does not run.

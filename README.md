@@ -12,43 +12,31 @@ the fabric clock holds the mode bits and the event counters.
 
 ![finished block](runs/final.png)
 
-The picture is the finished database of run 12 (flow of commit a2b76a3 on
-run 11's global routing, RTL cae3e57), without the power grid: SRAM banks in
-two rows along the north and south edges with their pin channels on the west
-side, issue-queue pins on the west edge, writeback and operand pins on the
-east edge, fabric and test pins on the south edge, and the signal wiring of
-a detailed route with no violation over the whole core. It was drawn by
-`flow/picture.tcl` (`PICTURE_STAGE=final`) and reduced to 400 pixels and 16
-colours.
+The picture is the finished database of run 17: run 16's detailed route of
+the current RTL (commit aa9db87), taken to the GDS without the timing ECO,
+drawn without the power grid. SRAM banks stand in two rows along the north
+and south edges with their pin channels on the west side, issue-queue pins
+on the west edge, writeback and operand pins on the east edge, fabric and
+test pins on the south edge. It was drawn by `flow/picture.tcl`
+(`PICTURE_STAGE=final`) and reduced to 400 pixels and 16 colours.
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs are listed in
-[runs/runs.rst](runs/runs.rst). The layout figures are from run 7 (RTL of
-commit cae3e57, flow of commit 3e50582), which reached a GDS with its
-detailed routing stopped after the first pass, and the routing figures also
-from run 8 (flow of commit 498d44f), which rebalanced the
-routing layers and was stopped in its second detailed-routing pass, run
-9 (flow of commit edfaee9), which added placement padding and the new power
-grid and ran the first detailed-routing pass only, and run 10, which took
-run 9's global routing through seven detailed-routing passes. Run 12, the
-detailed route of run 11's global routing (flow of commit 23152c6, RTL
-cae3e57), gives the routed figures, run 14 (RTL of commit aa9db87 with
-both post-freeze changes, flow of commit c87992f) the synthesized ones, and
-run 15 (the same RTL and netlist, with the placement's target density
-capped) the placed and tree ones (flow of commit 49e304e) and the
-global-routing ones (its second global route, flow of commit 8d50def).
-Run 16, the detailed route of that global route (started on commit
-092a897), gives the routed figures of the current RTL, and the figures of
-the timing ECO's first session on it (flow of commit 6bb21f9).
-Sign-off figures marked run 12 are from `signoff run
-signoff/register_cache.toml --record -j 10` on commit a2b76a3, with run 12's
-route taken to the GDS without the timing ECO (`ECO_REPAIR=0`), since the
-ECO stage stopped on the global router (runs/12_routed.rst). The others are
-from the whole run on commit 3e50582 with run 7's build. Nothing is signed
-off: run 12's sign-off run passes routing, DRC, LVS and IR drop, but fails
-slack and leaves clocks and electrical open, each listed with its figure and
-cause in `signoff/pending`.
+Nothing is signed off. Figures come from the run named in the last column;
+runs are listed in [runs/runs.rst](runs/runs.rst). Sign-off figures marked
+run 17 are from `signoff run signoff/register_cache.toml --record -j 8`,
+started on commit 40e7200, on run 16's clean route of the current RTL
+(RTL aa9db87, route of commit 092a897) taken to the GDS without the timing
+ECO (`make gds ECO_REPAIR=0`), since the ECO's detailed route has not yet
+ended (runs/17_eco_route.rst). That run passes routing, DRC, LVS, IR drop
+and clock-pin slew; setup, hold and slew are open (listed in
+`signoff/pending` with their figures and causes). Its `clocks` check
+failed on one port register's skew, 1.4 ps over at SS, and on the pending
+row of the clock-pin slew, which now passes; the row is gone and the skew
+is listed in `signoff/pending`. Run 16 gives the routed stage figures
+and the timing ECO's repair figures, run 15 the placed, tree and
+global-routing ones, run 14 the synthesized ones, and run 7 (the frozen
+outline's first GDS) the remaining layout ones.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -64,27 +52,27 @@ cause in `signoff/pending`.
 | size | about 50,000 instances planned; corrected to about 115,000 synthesized cells at 24 entries, at most 230,000 | 117,712 synthesized (117,440 placed, 127,218 after the tree) | runs 14 and 15 |
 | start utilization | 48% | 48.4% | run 14, floorplan report |
 | outline | 1.4:1, long edges west and east | core 166.320 x 233.010 um, die 170.640 x 237.330 um | run 7 |
-| utilization, routed | at most 70% | 55.91% | run 7, `make signoff-checks` |
-| SLVT cells | at most 28% | 13.5% (17,259 of 127,458) | same |
+| utilization, routed | at most 70% | 56.89% (127,878 cells, 20,044 um2) | run 16, stage report |
+| SLVT cells | at most 28% | 12.8% | same |
 | setup at SS, func, placed | WNS no worse than -57 ps | -2.6 ps (TNS -6.2 ps) | run 15 |
 | setup at SS after the tree, after global routing | met at sign-off | +5.1 ps after the tree; -50.1 ps (TNS -0.14 ns) after global routing and its setup repair, with no hold repair there (hold -22.8 ps at SS, -35.1 ps at FF, left to the timing ECO) | run 15, second global route (flow 8d50def) |
-| setup, every mode and corner, extracted | no negative slack | -141.6 ps at SS (func and shift), 425 endpoints, on the route without the timing ECO | signoff `slack`, run 12 |
-| hold, every mode and corner, extracted | no negative slack | -24.9 ps at FF, -14.7 ps at TT, -1.3 ps at SS, at 3 scan inputs of the scoreboard | same |
+| setup, every mode and corner, extracted | no negative slack | -102.3 ps at SS (func and shift), 447 of 38,596 endpoints, -9.55 ns, on the route without the timing ECO | signoff `slack`, run 17 |
+| hold, every mode and corner, extracted | no negative slack | -35.3 ps at FF (37 endpoints), -26.6 ps at TT, -26.1 ps at SS, on scan inputs | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
-| clock-pin slew at TT | at most 60 ps | 129.7 ps at 23 of 18,404 register clock pins, behind bank clock gates (run 12, signoff `clocks`); on run 16's route none of 19,232 clock pins over 60 ps, worst 47.5 ps (own probe on the flow's extraction, `runs/probes/clock_pin_slew.tcl`) | signoff `clocks`, run 12; probe, run 16 |
-| registers on port paths near the mean arrival | 5% of the period | pass | same |
+| clock-pin slew at TT | at most 60 ps | 42.0 ps, none of 18,738 register clock pins over | signoff `clocks`, run 17 |
+| registers on port paths near the mean arrival | 5% of the period (57.1 ps) | 58.6 ps at SS (60.4 at TT, 62.3 at FF) at 1 of 828, the head of scan chain 0 | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M4 53%, M5 62%, M6 37%, M7 39% of the adjusted capacity; 2,045,281 um) | run 15 |
 | detailed routing | clean | 0 violations after the tenth pass, at the default limit of 64 (4 h 08 min on 12 threads, 44.3 GB peak under jemalloc); run 12's older RTL also routed clean | run 16 |
 | setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -102.3 ps (TNS -9.54 ns) at SS, +252.0 ps at FF; hold -30.4 ps at SS, -36.8 ps at FF | run 16, stage report |
-| timing ECO, repair before its detailed route | setup margin 40 ps at SS, hold met | setup +40.0 ps, hold +8.0 ps (the stage's own figures: extracted values, placement estimates for the changed nets); 3,575 threshold swaps that keep their wires, 81 cells resized, 651 buffers; 1,649 nets left to route; its detailed route stopped in the first pass on DRT-1231 | run 16, `flow/eco.tcl` |
-| routing rules, shorts, opens | none | pass: no rule marker, short or open; no signal above M7 | signoff `routing`, run 12 |
-| DRC, LVS | clean | pass: no rule fails on the 87 sampled windows; no short or open | signoff `drc`, `lvs`, run 12 |
-| slew, capacitance | Liberty's limits | slew over 320 ps at 1,767 pins at SS, worst 0.70 ns on the 54 loads of one placement buffer | signoff `electrical`, run 12 |
-| static IR drop | 3% per rail | 1.23% VDD, 1.17% VSS | signoff `ir`, run 12 |
+| timing ECO, repair before its detailed route | setup margin 40 ps at SS, hold met | setup +40.0 ps, hold +8.0 ps (the stage's own figures: extracted values, placement estimates for the changed nets); 3,575 threshold swaps that keep their wires, 81 cells resized, 651 buffers; 1,649 nets left to route; its detailed route stopped three times on DRT-1231 and was ended by hand | runs 16 and 17, `flow/eco.tcl` |
+| routing rules, shorts, opens | none | pass: no rule violation, short or open; no signal above M7 | signoff `routing`, run 17 |
+| DRC, LVS | clean | pass: no rule fails on the sampled windows; no short or open | signoff `drc`, `lvs`, run 17 |
+| slew, capacitance | Liberty's limits | slew over 320 ps at 1,903 pins at SS, worst 0.97 ns on loads of one placement buffer, a BUFx2; capacitance met | signoff `electrical`, run 17 |
+| static IR drop | 3% per rail | 1.24% VDD, 1.17% VSS | signoff `ir`, run 17 |
 | antennas | none | 0 nets, 0 pins (`check_antennas`; signoff: the kit has no antenna rules) | run 7 |
-| banned cells of the kit update | none after the ECO | 0 of 127,466 (final DEF); 0 after the trial ECO | run 7, `scripts/banned_cells.py` |
-| cells changed by the kit update's ECO | at most 5% | 1,024 of 127,458 (0.80%), up to global routing | trial on run 7, `scripts/eco_changes.py` |
-| hand-off views | built by make | GDS, netlists, abstract LEF, Liberty at SS, TT and FF, SPEF by corner, SDC by mode and pin order, each checked against the database | `make views` on run 7's database |
+| banned cells of the kit update | none after the ECO | 0 of 127,886 instances (run 17's final DEF); 0 after the trial ECO | run 17, `scripts/banned_cells.py` |
+| cells changed by the kit update's ECO | at most 5% | 3,830 of 127,878 (3.00%), up to global routing; what-if setup at SS -135.6 ps against -102.3 ps | trial on run 17, `scripts/eco_changes.py` |
+| hand-off views | built by make | GDS, netlists, abstract LEF, Liberty at SS, TT and FF, SPEF by corner, SDC by mode and pin order, each checked against the database | `make views` on run 17's database |
 
 ## What is closed and what is open
 
@@ -114,113 +102,82 @@ one edge early, and the compare allowed one edge of lag, which hid it.
 Closed: the specification and interface (doc/), the RTL of every unit at full
 size, the reference model, the self-checking bench with its twelve runs, the
 coverage and mutant bars, the constraints for both modes, and every flow
-stage from synthesis to GDS, each run on the full design in run 7. A whole
-`signoff run` has been recorded (`runs/signoff.csv`), and the own checks of
-`make signoff-checks` pass on run 7's final database, each seen to reject a
-faulty copy (`make signoff-checks-fault`).
+stage from synthesis to GDS. The current RTL is routed clean (run 16) and,
+without the timing ECO, passes sign-off's routing, DRC, LVS, IR-drop and
+clock-pin slew checks (run 17). A whole `signoff run` is recorded in
+`runs/signoff.csv` (run 17).
 
 Open:
 
-* Detailed routing: the route of the current RTL is clean (run 16), the
-  ECO's route after it is not yet (next item). Run 7's first pass left 109,112 violations,
-  and the wiring of that run, measured by unit and layer, has no single
-  dominant structure (runs/08_layer_balance.rst). Holding back half of M2
-  and M3 in global routing (run 8) and padding every cell by one site (run
-  9) took the first pass to 80,061. Run 10 routed run 9's global routing to
-  8,404 violations, all but two at the banks' pins, where the M4 tracks ran
-  6 nm off the middle of the 24 nm pins (runs/10_full_route.rst). With the
-  tracks through the middle (commit 23152c6), run 11 took the flow from the
-  floorplan to global routing (runs/11_centred_pins.rst), and run 12 routed
-  it with no violation after eight passes, in 4 h 18 min on 12 threads and
-  47.7 GB with swap (runs/12_routed.rst). The sign-off `routing`, `drc` and
-  `lvs` checks pass on it. Run 16 routed the current RTL (run 15's second
-  global route) with no violation after ten passes, in 4 h 08 min on 12
-  threads, 44.3 GB at the peak under jemalloc (runs/16_routed.rst). Its
-  extracted setup is -102.3 ps at SS (TNS -9.54 ns): global routing's
-  estimate (-50.1 ps) was optimistic. Sign-off has not run on it.
-* The timing ECO is not yet routed in detail. Its first session
-  (`flow/eco.tcl`) now swaps threshold flavours on the database itself
-  before the resizer runs (`flow/vt_swap.tcl`): the flavours of one cell
-  have the same pin and obstruction shapes, so those cells keep their
-  wires, while the resizer's own swaps take the wires off the nets they
-  touch (357 of 431 nets on the flow's small example,
-  runs/probes/vt_swap.tcl). Every other change rewires only the nets it
-  reaches (`flow/eco_changes.tcl`), a pin swap's and a new buffer's loads'
-  too, which the stage of commit 505ee88 missed. On run 16's route the
-  session took setup from -102.3 to +40.0 ps at SS (the 40 ps margin) and
-  hold to +8.0 ps, with 3,575 threshold swaps, 81 cells resized and 651
-  buffers (493 for hold), and left 1,649 nets to route, in 590 s. These
-  are the stage's own figures, with placement estimates for the changed
-  nets. Its detailed routing (`flow/eco_route.tcl`) stopped 34 minutes
-  into its first pass (9,131 violations at 60%) with DRT-1231 on two
-  untouched scan-enable pins, since the stage could not read the pins from
-  the router's error; it now reads them from the router's log lines
-  (commit 58f3901), and that recovery has run only against a stand-in
-  router (runs/16_routed.rst). So an ECO route is still not shown to end
-  clean, and neither the finish, the GDS nor sign-off has run on the
-  current RTL. Earlier, on run 12's route, the stage's repair resized 769
-  cells and its detailed routing left 23,081 violations after the first
-  pass (runs/15_density_cap.rst).
-* So run 12's sign-off run took the route to the GDS without the ECO.
-  Routing, DRC, LVS (no short, no open) and static IR drop (1.23% VDD, 1.17% VSS, with
-  the grid of commit 64a7c70) pass. Setup misses by up to 141.6 ps at SS on
-  425 endpoints: the overflow-entry clock-gate enables (bus 2 down to
-  -141.6 ps, bus 1 down to -71.7 ps), the dead-write increment (-125.5 ps)
-  and the tail and count of bus 2's overflow queue (-61.3 ps). Hold misses
-  by 24.9 ps at FF on three scan inputs of the scoreboard. Slew passes
-  320 ps at 1,767 pins at SS, the worst (0.70 ns) on the 54 loads of one
-  placement buffer, a BUFx5; the other pins were not traced.
-* Run 14 took both RTL changes through placement, the clock tree and
-  global routing (runs/14_both_changes.rst), with the clock gates copied
-  by cluster (commit 376eaab) for the clock-pin slew of run 12 (129.7 ps at
-  TT at 23 register clock pins behind bank clock gates). The hold repair
-  at global routing broke setup and was taken out (commit c44cf47); hold
-  is left to the timing ECO. Its detailed route ended its first pass with
-  82,373 violations in 66 minutes and was stopped, since it needed about
-  five and a half hours. The placement's routability mode had packed 128
-  tiles of 5.4 um to over 80% cell area while the cache array spread at a
-  quarter.
-* Run 15 (runs/15_density_cap.rst) caps that mode's target density at 0.70
-  (commit 49e304e): no tile over 80%, 6.1% less half-perimeter wire, and
-  5.5% less global-route wire with every layer's usage lower. Its
-  detailed route's first pass left 71,857 violations in 60 minutes (peak
-  42.5 GB under jemalloc); the whole route would still take longer than
-  one working window, and it was stopped in its second pass. That first
-  global route sent one branch of the clock tree round the scoreboard's
-  crowded columns (245 um of guides for 41 um of pins), which left the
-  stage at -65.4 ps of setup and -119.7 ps of hold. The stage now routes
-  such clock nets again on the whole track supply (`flow/grt.tcl`, commit
-  8d50def): run again with it, it ends at setup -50.1 ps at SS (one data
-  path from the free tags into the dead-write filter, which its repair had
-  seen met) and hold -22.8 ps at SS and -35.1 ps at FF. Run 16 routed it.
-  The SRAM clock buffers still stand 27 um from their pins, since the bank
-  channels hold no rows. On run 16's route the project's own probe finds
-  no clock pin over 60 ps at TT (worst 47.5 ps); sign-off's `clocks` check
-  has not run on it.
-* The spare slot and the dead-write stage remove the two worst setup
-  classes of run 12 at the tree stage. The push decision still ends at the
-  queues' tail, count and valid flops (-118.3 ps at SS before the repair at
-  global routing in run 13), which the repair met there.
+* The timing ECO's detailed route (runs/17_eco_route.rst). Its repair
+  session meets its setup margin and hold on run 16's route (setup +40.0
+  ps, hold +8.0 ps, the stage's own figures with placement estimates for
+  the 1,649 nets it leaves to route), and it repeats exactly. Its detailed
+  route stopped three times with DRT-1231 at the SE pins of untouched scan
+  flops on wired scan-enable nets, one more pin each time the router's
+  first pass (45 minutes over the whole block) ran again, and was ended by
+  hand after 1 h 43 min. The router raises it when a wire ends on a pin
+  inside a worker's box that holds none of the pin's access points; a
+  probe found every wire point of the ECO database at an access point of
+  its master pin, so the cause inside the router is not known. The stage
+  now takes the wires off all 235 scan-enable nets before it routes
+  (commit acc8d0a); whether that clears the error has not yet been seen
+  on a whole route, which needs about four hours.
+* So setup (-102.3 ps at SS, 447 endpoints), hold (-35.3 ps at FF, 37
+  endpoints, on scan inputs) and slew (1,903 pins over 320 ps at SS, on
+  the loads of placement buffers over long wires) miss at sign-off on the
+  route without the ECO (run 17). The worst setup class is the dead-write
+  filter's cached stage from `fr1_tag[34]`, then the scoreboard groups'
+  gate enables and cached bits; global routing's estimate of those wires
+  was 52 ps optimistic.
+* One port register, `u_counters.low_count[73]`, the head of scan chain 0,
+  is clocked 58.6 ps after the port registers' mean at SS (limit 57.1 ps):
+  the scan stitch picks each chain's head by place, not by clock arrival.
+* The SRAM clock buffers still stand 27 um from their pins, since the bank
+  channels hold no rows.
+* The late kit update (banned cells, raised wire capacitance) is built as
+  an ECO on a copy of the closed database (`make kit-eco`), with its own
+  sign-off configuration, as the note "Register cache: the late kit update"
+  describes. With no closed database yet, it has run as a trial on run
+  17's final database up to global routing: the raised capacitance takes
+  33.3 ps from the worst setup path at SS (-135.6 against -102.3 ps),
+  inside the 26 to 39 ps from which the specification derives the timing
+  ECO's 40 ps margin (Timing budget, Kit-update margin); its repair meets
+  its own margin and hold on the stage's estimates, and it changes 3,830
+  of 127,878 standard cells (3.00%, at most 5%). No banned cell is in the
+  database, before or after.
+* The hand-off views are built by `make views` and checked, on run 17's
+  final database; the ECO database's views wait for it. The timing
+  model's output hold is optimistic (up to 366 ps at `hrdata[29]` at SS),
+  and the integration notes say which paths must be timed flat.
+* Release 1.0 waits for a closed database.
 * Two mutants survive, an AHB read-data select and the reset of the victim
   registers in `replacement`. Neither can show at the ports of a legal
   transfer sequence (doc/verification.rst). Two bench runs were added that
   try them through the ports (`first_inserts`, `register_sequences`); they
   pass and catch other mutants, not these two.
-* The late kit update (banned cells, raised wire capacitance) is built as
-  an ECO on a copy of the closed database (`make kit-eco`), with its own
-  sign-off configuration, as the note "Register cache: the late kit update"
-  describes. The closed database does not exist yet, so the ECO has only run
-  as a trial on run 7's database, up to global routing. Its margin is
-  derived in the specification (Timing budget, Kit-update margin) from a
-  what-if on run 12's route: the raised capacitance costs 26 to 39 ps of
-  setup slack at SS on the worst paths, so the timing ECO closes with 40 ps.
-* The hand-off views are built by `make views` and checked, so far on run
-  7's database only. The timing model's output hold is optimistic, and the
-  integration notes say which paths must be timed flat.
 * The Murphi protocol models run by `make model` outside CI (about nine
   minutes); the pipeline model does not reach a read that merges a buffered
   write or a read blocked by an overflow queue at its size
   (model/FINDINGS.rst).
+
+How the route came to be clean, run by run: run 7's first pass left
+109,112 violations, and the wiring, measured by unit and layer, has no
+single dominant structure (runs/08_layer_balance.rst). Holding back half of
+M2 and M3 in global routing (run 8) and padding every cell by one site (run
+9) took the first pass to 80,061. Run 10 left 8,404, all but two at the
+banks' pins, where the M4 tracks ran 6 nm off the middle of the pins
+(runs/10_full_route.rst); with the tracks centred, run 12 routed the older
+RTL clean in eight passes (runs/12_routed.rst). Run 14 took both RTL
+changes to global routing, with the clock gates copied by cluster (commit
+376eaab) for run 12's clock-pin slew and the hold repair at global routing
+taken out (commit c44cf47); the placement's routability mode had packed
+128 tiles to over 80%, and its route was stopped. Run 15 caps that mode's
+target density at 0.70 (commit 49e304e) and routes detoured clock nets
+again on the whole track supply (commit 8d50def). Run 16 routed it clean in
+ten passes, in 4 h 08 min on 12 threads and 44.3 GB under jemalloc. The
+spare overflow slot and the dead-write stage removed run 12's two worst
+setup classes.
 
 The block is one flat level with no hardened partition, so there is no
 flat timing across a hierarchy to run: the sign-off timing is the whole
@@ -267,7 +224,7 @@ Other targets:
 | `make cts` | clock trees, chains in leaf order, setup and hold repair at SS and FF |
 | `make grt` | global routing on M2 to M7 with electrical and setup repair (hold is left to the timing ECO), antennas, congestion map |
 | `make route` | detailed routing and the routed timing report |
-| `make eco` | timing ECO on the routed database with extracted parasitics, and incremental global and detailed routing of the changed nets |
+| `make eco` | timing ECO on the routed database with extracted parasitics and incremental global routing (`eco_grt.odb`), then, in a stage of its own, detailed routing of the changed nets and the scan-enable nets (`eco.odb`) |
 | `make finish` | filler, supply and row checks, final database, DEF and netlist |
 | `make gds` | GDS of the final database, checked against the DEF |
 | `make signoff` | all of the above, `signoff run` in full, and the own checks, for the closed database and for its ECO |
