@@ -191,6 +191,27 @@ row was removed. The port-register skew is a new miss: the scan stitch
 chooses each chain's head by place, and chain 0's head is a counter flop
 late on the tree. Every figure is in ``runs/signoff.csv``.
 
+Own checks
+----------
+
+The recipe of ``make signoff-checks`` was run by hand on this database
+(the make target depends on ``final.odb`` through the ECO stage, whose
+stamp had changed, and would have rebuilt it), in 15 min 51 s. Every item
+passed but one: the clk tree's skew at SS, extracted, is 95.7 ps over
+18,664 flops (earliest 391.3 ps, latest 487.0 ps, mean 425.2 ps), against
+80 ps; the insertion, 487.0 ps, is inside its 500 ps. At TT the skew is
+90.2 ps and at FF 88.4 ps; hclk's is 9.6 ps. Run 7's tree had 442.7 ps and
+75.1 ps. The check does not name the flops at the extremes, and they were
+not traced. The SRAM clock pins are clocked 10.2 to 49.1 ps before the
+flops' mean. The floorplan targets, the 16 scan chains (shift seen through
+all 18,738 scan flops), the banned cells (0 of 127,886) and the four-state
+reset check of the RTL and the final netlist passed.
+
+::
+
+   FAIL clock_clk              insertion 487.0 ps (earliest 391.3, mean 425.2), skew 95.7 ps over 18664 flops, 0 arrivals missing, at most 500 and 80 ps at SS, final.odb, extracted
+   PASS clock_hclk             insertion 186.8 ps (earliest 177.1, mean 181.5), skew 9.6 ps over 74 flops, 0 arrivals missing, at most 500 and 80 ps at SS, final.odb, extracted
+
 Hand-off views
 ==============
 

@@ -58,7 +58,7 @@ outline's first GDS) the remaining layout ones.
 | setup at SS after the tree, after global routing | met at sign-off | +5.1 ps after the tree; -50.1 ps (TNS -0.14 ns) after global routing and its setup repair, with no hold repair there (hold -22.8 ps at SS, -35.1 ps at FF, left to the timing ECO) | run 15, second global route (flow 8d50def) |
 | setup, every mode and corner, extracted | no negative slack | -102.3 ps at SS (func and shift), 447 of 38,596 endpoints, -9.55 ns, on the route without the timing ECO | signoff `slack`, run 17 |
 | hold, every mode and corner, extracted | no negative slack | -35.3 ps at FF (37 endpoints), -26.6 ps at TT, -26.1 ps at SS, on scan inputs | same |
-| clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 442.7 ps, 75.1 ps | run 7, `make signoff-checks` |
+| clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 487.0 ps; skew 95.7 ps over 18,664 flops (earliest 391.3 ps), a miss (run 7: 442.7 ps, 75.1 ps) | run 17, the recipe of `make signoff-checks` run by hand |
 | clock-pin slew at TT | at most 60 ps | 42.0 ps, none of 18,738 register clock pins over | signoff `clocks`, run 17 |
 | registers on port paths near the mean arrival | 5% of the period (57.1 ps) | 58.6 ps at SS (60.4 at TT, 62.3 at FF) at 1 of 828, the head of scan chain 0 | same |
 | global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M4 53%, M5 62%, M6 37%, M7 39% of the adjusted capacity; 2,045,281 um) | run 15 |
@@ -130,6 +130,12 @@ Open:
   filter's cached stage from `fr1_tag[34]`, then the scoreboard groups'
   gate enables and cached bits; global routing's estimate of those wires
   was 52 ps optimistic.
+* The clk tree's skew at SS, extracted, is 95.7 ps over 18,664 flops
+  (earliest 391.3 ps, latest 487.0 ps, mean 425.2 ps), against the
+  specification's 80 ps (own check of `make signoff-checks`, whose recipe was
+  run by hand on run 17's database, since the make target would have
+  rebuilt the ECO stage; every other own check passed). Run 7's tree had
+  75.1 ps; which flops set the extremes has not been traced.
 * One port register, `u_counters.low_count[73]`, the head of scan chain 0,
   is clocked 58.6 ps after the port registers' mean at SS (limit 57.1 ps):
   the scan stitch picks each chain's head by place, not by clock arrival.
