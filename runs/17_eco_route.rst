@@ -201,8 +201,14 @@ passed but one: the clk tree's skew at SS, extracted, is 95.7 ps over
 18,664 flops (earliest 391.3 ps, latest 487.0 ps, mean 425.2 ps), against
 80 ps; the insertion, 487.0 ps, is inside its 500 ps. At TT the skew is
 90.2 ps and at FF 88.4 ps; hclk's is 9.6 ps. Run 7's tree had 442.7 ps and
-75.1 ps. The check does not name the flops at the extremes, and they were
-not traced. The SRAM clock pins are clocked 10.2 to 49.1 ps before the
+75.1 ps. The check does not name the flops at the extremes. A probe (``runs/probes/clock_arrival.tcl``, on the
+views' SS SPEF) puts the event counters latest: their 264 flops average
+491.1 ps against 438.8 to 454.1 ps for every other clk unit, and the
+latest 30 flops of the block are all counters (up to 511.3 ps on the
+probe's scale, which runs about 24 ps above the check's); the earliest are
+in the fill buffer, bank 1 and the cache array (410.9 to 413.1 ps). The
+port register of the ``clocks`` miss above, ``low_count[73]``, is one of
+these late counters. The SRAM clock pins are clocked 10.2 to 49.1 ps before the
 flops' mean. The floorplan targets, the 16 scan chains (shift seen through
 all 18,738 scan flops), the banned cells (0 of 127,886) and the four-state
 reset check of the RTL and the final netlist passed.
