@@ -136,7 +136,7 @@ Open:
   run by hand on run 17's database, since the make target would have
   rebuilt the ECO stage; every other own check passed). Run 7's tree had
   75.1 ps. A probe (`runs/probes/clock_arrival.tcl`) puts the 264 event
-  counter flops latest, about 40 ps after every other unit's mean; the
+  counter flops latest, 37 to 52 ps after every other unit's mean; the
   port register below is one of them.
 * One port register, `u_counters.low_count[73]`, the head of scan chain 0,
   is clocked 58.6 ps after the port registers' mean at SS (limit 57.1 ps):
