@@ -121,8 +121,10 @@ Open:
   probe found every wire point of the ECO database at an access point of
   its master pin, so the cause inside the router is not known. The stage
   now takes the wires off all 235 scan-enable nets before it routes
-  (commit acc8d0a); whether that clears the error has not yet been seen
-  on a whole route, which needs about four hours.
+  (commit acc8d0a). On a trial the first pass then ran to its end without
+  the error, in 50 minutes, with 24,950 violations after it (run 16's
+  clean route had 72,584 after its first); the later passes, about three
+  hours by run 16's, did not fit in this working window.
 * So setup (-102.3 ps at SS, 447 endpoints), hold (-35.3 ps at FF, 37
   endpoints, on scan inputs) and slew (1,903 pins over 320 ps at SS, on
   the loads of placement buffers over long wires) miss at sign-off on the
@@ -211,12 +213,12 @@ the four-state reset check (`make xcheck`), the flow through global placement
 and the early sign-off on the placed database (`make ci-early`). The
 sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
-checkout with an empty HOME it passed 7 of 7 steps in 16.1 minutes (968 s)
-on this machine (commit 529ea0f), with nothing else running; the commit
-after it changes only this README. On commit 7932663, beside the timing
-ECO's repair (one to two threads), it took 858 s, and earlier runs beside
-global or detailed routing 1,314 s (commit 8d50def) and 1,573 s (49e304e).
-The placement lane is the long pole (856 s on 529ea0f). An earlier trial with
+checkout with an empty HOME it passed 7 of 7 steps in 18.8 minutes (1,129
+s) on commit ef103ea, beside the timing ECO's detailed route on 12 threads;
+the commits after it change only documents and run records. On an
+idle machine it took 16.1 minutes (968 s, commit 529ea0f), and beside
+global or detailed routing earlier 1,314 s (commit 8d50def) and 1,573 s
+(49e304e). The placement lane is the long pole (856 s on 529ea0f). An earlier trial with
 that lane on eight threads gained nothing (1,377 s against 1,360 s on
 four): synthesis's ABC alone takes minutes on one thread, and CI stays on
 four.
