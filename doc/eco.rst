@@ -178,8 +178,9 @@ repeated the 45-minute first pass (runs/17_eco_route.rst). The cause inside
 the router was not found, so the stage now takes the wires off all 235
 scan-enable nets (18,738 pins, 4% of the block's) before it routes; they are
 timed in shift mode only, at 10 ns. On a trial of the timing ECO the
-router's first pass then ran to its end without the error (24,950
-violations after it, in 50 minutes); the whole route has not yet ended. The stage runs on 12 threads, fixed in the make file as for the
+router's first two passes then ran without the error (24,950 and 3,901
+violations after them, 50 minutes each); the whole route has not yet
+ended. The stage runs on 12 threads, fixed in the make file as for the
 timing ECO (``ROUTE_CORES``), since the repair and the router give the same
 result only at the same thread count. Note that the detailed router's first
 pass visits the whole block even for an ECO: on run 12's route it covered a

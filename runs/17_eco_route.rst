@@ -119,7 +119,7 @@ Change
   (``eco.odb``), so that a change to the routing scripts no longer repeats
   the repair. ``require_guides`` moved to ``flow/eco_changes.tcl``, which
   both sessions read. The kit update's route and finish got stamps too.
-* Whether unwiring the scan-enable nets clears DRT-1231 is not yet known.
+* The trial at the end of this record ran the changed stage.
 
 GDS of run 16's route without the ECO
 =====================================
@@ -252,3 +252,41 @@ database that is not closed, not the kit update itself.
   of 127,878 standard cells (3.00%, at most 5%), of which 706 added, 3,054
   resized (threshold swaps included) and 24 moved; no tap or macro changed.
   1,754 nets are left to the detailed router, which the trial does not run.
+
+Timing ECO with the scan-enable nets unwired, trial
+===================================================
+
+``make eco`` on commit acc8d0a, with the machine shared with the own
+checks, a probe and CI at times: the repair session again gave the same
+figures (its stamp had changed with the make file's stage lists), then the
+route took the wires off the 196 wired scan-enable nets of the 235
+(``unwire_scan_enable: 235 scan-enable nets, 196 of them unwired``) and
+routed them with the 1,649 nets that the repair left without wires.
+
+The first pass ran to its end without DRT-1231, in 49 min 38 s, peaking at
+44.2 GB: 6,724 violations at 30%, 11,106 at 60%, 15,400 at 80%, 17,389 at
+100%, and 24,950 in the check after the pass (run 16's clean route had
+72,584 after its first pass). The second pass took 50 min 39 s and left
+3,901 violations (run 16's clean route: 16,408 after its second pass, in 70
+minutes), again without DRT-1231:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 24950.
+   [INFO DRT-0267] cpu time = 09:31:01, elapsed time = 00:49:38, memory = 5196.52 (MB), peak = 44206.20 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   ...
+       Completing 100% with 3112 violations.
+       elapsed time = 00:50:38, memory = 6169.72 (MB).
+   [INFO DRT-0199]   Number of violations = 3901.
+   [INFO DRT-0267] cpu time = 09:26:43, elapsed time = 00:50:39, memory = 5353.04 (MB), peak = 44206.20 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+
+The run was ended by hand as its third pass began, 1 h 43 min into the
+route, so that this working window could land; a pass of about 50 minutes
+more would not have fitted. It shows that, with the scan-enable nets
+unwired, the ECO's route gets past the point where the earlier rounds
+stopped, and that its violations fall faster than the clean route's did.
+An estimate from run 16's later passes puts the rest at one to two hours. The ECO's route has not
+ended, so there is no ECO database, and sign-off has not judged one.
+

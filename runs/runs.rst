@@ -226,7 +226,9 @@ file.
        40e7200)
      - 24
      - the timing ECO's detailed route stopped on DRT-1231 three times and
-       ended by hand; run 16's route to the GDS without the ECO, signed off
+       ended by hand; run 16's route to the GDS without the ECO, signed off;
+       with the scan-enable nets unwired, the ECO route's first two passes
+       (24,950 and 3,901 violations) without DRT-1231, then ended by hand
      - 117,440
      - 18,499 placed, 20,044 routed
      - -102.3 (sign-off, SS)

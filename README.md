@@ -121,10 +121,11 @@ Open:
   probe found every wire point of the ECO database at an access point of
   its master pin, so the cause inside the router is not known. The stage
   now takes the wires off all 235 scan-enable nets before it routes
-  (commit acc8d0a). On a trial the first pass then ran to its end without
-  the error, in 50 minutes, with 24,950 violations after it (run 16's
-  clean route had 72,584 after its first); the later passes, about three
-  hours by run 16's, did not fit in this working window.
+  (commit acc8d0a). On a trial the first two passes then ran without the
+  error, 50 minutes each, leaving 24,950 and then 3,901 violations (run
+  16's clean route: 72,584 and 16,408); the trial was ended there to land,
+  and the rest of the route, one to two hours by an estimate from run 16's
+  passes, has not run.
 * So setup (-102.3 ps at SS, 447 endpoints), hold (-35.3 ps at FF, 37
   endpoints, on scan inputs) and slew (1,903 pins over 320 ps at SS, on
   the loads of placement buffers over long wires) miss at sign-off on the
