@@ -3,13 +3,15 @@ Run 17: the timing ECO's route of run 16, stopped on DRT-1231; run 16's
 route taken to the GDS and signed off without the ECO
 ==========================================================================
 
-Run 17 has two parts. The first is ``make eco`` on commit 40e7200, the
+Run 17 has three parts. The first is ``make eco`` on commit 40e7200, the
 timing ECO on run 16's clean route (RTL aa9db87), whose detailed route
 stopped three times on DRT-1231 and was ended by hand. The second is ``make
 gds ECO_REPAIR=0`` on the same commit, which takes run 16's route to the
 GDS unrepaired, and ``signoff run signoff/register_cache.toml --record -j
 8`` on it, the first sign-off figures of the current RTL. The hand-off
-views and a trial of the kit update were built from that database.
+views and a trial of the kit update were built from that database. The
+third is ``make eco`` on commit acc8d0a, a trial of the route stage changed
+after the first part, ended by hand after two passes.
 
 Timing ECO, repair session
 ==========================
