@@ -210,7 +210,13 @@ latest 30 flops of the block are all counters (up to 511.3 ps on the
 probe's scale, which runs about 24 ps above the check's); the earliest are
 in the fill buffer, bank 1 and the cache array (410.9 to 413.1 ps). The
 port register of the ``clocks`` miss above, ``low_count[73]``, is one of
-these late counters. The SRAM clock pins are clocked 10.2 to 49.1 ps before the
+these late counters. Its clock path at SS (the capture clock of
+``report_checks -format full_clock_expanded`` on the same SPEF) runs
+through eight BUFx12f of the register tree, and two stages take twice the
+others' delay: 59.6 ps into ``clkbuf_5_0_0_clk_regs`` and 58.2 ps into its
+leaf ``clkbuf_leaf_595_clk_regs`` (nine counter flops, 4.3 fF), against 18
+to 28 ps for the other six, which points at long wires to those two
+buffers. How the tree builder placed the counters' leaves was not looked at. The SRAM clock pins are clocked 10.2 to 49.1 ps before the
 flops' mean. The floorplan targets, the 16 scan chains (shift seen through
 all 18,738 scan flops), the banned cells (0 of 127,886) and the four-state
 reset check of the RTL and the final netlist passed.
