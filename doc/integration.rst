@@ -149,7 +149,8 @@ Clocks and resets
    * - ``clk``
      - the core clock, 875 MHz; it also clocks the eight SRAMs
    * - ``hclk``
-     - the fabric clock, 250 MHz, with no phase relation to ``clk``
+     - the fabric clock, 250 MHz, with no phase relation to ``clk``. It may
+       stop while the bus is idle, but must run while ``rst_n`` is low.
    * - ``rst_n``
      - low for at least 16 ``clk`` cycles; asynchronous, synchronized inside
    * - ``hresetn``

@@ -189,10 +189,11 @@ Issue queue (west)
    * No new source while ``iq_stall`` is high. A source sent in a cycle in
      which ``iq_stall`` is low is answered, also in the first cycle after it
      falls.
-   * A missed source is replayed with its tag registered exactly three edges
-     after its previous registration, until it hits, and this schedule is
-     kept while ``iq_stall`` is high: replays belong to instructions issued
-     before the stall, and outside reset the block answers them as usual.
+   * A missed source is replayed in its own slot, with its tag registered
+     exactly three edges after its previous registration, until it hits, and
+     this schedule is kept while ``iq_stall`` is high: replays belong to
+     instructions issued before the stall, and outside reset the block
+     answers them as usual.
      With longer or irregular intervals a replay can keep missing the fill of
      its own read, and the source may never be delivered. Only the missed
      source of an instruction is replayed; the execution side keeps an

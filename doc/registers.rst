@@ -167,7 +167,7 @@ gives the lower figure.
 
 A CONTROL or COMMAND write is in flight from the end of its data phase until
 the core has acknowledged it. The reload that follows a core reset counts as a
-write in flight.
+write in flight, and so does the request that a fabric reset starts.
 
 Core side
 ---------
@@ -233,17 +233,19 @@ COUNT_ENABLE in the cycle before its counting edge, not in the cycle of the
 event. A clear acts on one edge for all six counters or both sticky bits, and
 events counted on that edge are lost.
 
-A read of a counter or of STATUS sends a request toggle to the core. The core
+A read of a counter or of STATUS sends a request toggle to the core on the
+``hclk`` edge that ends the first cycle of its data phase. The core
 copies the word into a holding register on the third ``clk`` edge after the
 toggle, or the fourth when the first synchronizer flop resolves late, and
 returns an acknowledge toggle. The fabric then takes the word.
-The snapshot is the counter's value at that edge. STATUS[2] is added in the
+The snapshot is the counter's value held just before that edge. STATUS[2] is added in the
 fabric domain when the read completes.
 
 A CONTROL or COMMAND write completes on the bus at once and is then sent to the
 core. The core loads its copy of CONTROL on the third ``clk`` edge after the end
 of the write's data phase, and a clear acts one edge later. A counter or STATUS
-read that follows the write on the bus is captured after the write has acted.
+read that follows the write on the bus is captured after the write has acted,
+while the ``hclk`` period is at least three ``clk`` periods.
 A fabric reset leaves the core's copy as it is, so CONTROL may read its reset
 value while the core still works with the bits written before.
 
@@ -260,9 +262,10 @@ pin changes, on assertion and on release. Both resets are applied at power-up.
      - effect
    * - core reset
      - Counters and sticky bits clear, and the core's copy of CONTROL takes its
-       reset value. STATUS[2] rises about three ``clk`` edges and two to three
-       ``hclk`` edges after the core enters reset, and falls as long after it
-       leaves.
+       reset value. STATUS[2] rises on the second ``hclk`` edge after the
+       third ``clk`` edge that samples ``rst_n`` low, and falls on the second
+       ``hclk`` edge after the third ``clk`` edge that samples it high (one
+       ``hclk`` edge later when the first synchronizer flop resolves late).
    * - read of a counter or STATUS while STATUS[2] is set
      - Completes at once and reads zero, apart from STATUS[2].
    * - core reset while a read waits for its snapshot
@@ -272,12 +275,15 @@ pin changes, on assertion and on release. Both resets are applied at power-up.
      - The write completes. CONTROL keeps the value, and COMMAND is dropped.
    * - STATUS[2] falls
      - CONTROL is sent to the core again, including any value written during
-       the reset.
+       the reset, on the next ``hclk`` edge, or once a write in flight is
+       acknowledged, and the core loads it on the third ``clk`` edge after
+       that edge.
    * - fabric reset
      - ID, CONTROL and the handshakes take their reset values. Counters,
        sticky bits and the core's copy of CONTROL are kept. A transfer still in
        its data phase when the synchronized reset rises ends with ``hreadyout``
-       high and no effect.
+       high and no effect. A write whose data phase ends on the edge on which
+       that reset rises still acts.
    * - fabric reset while a reload of CONTROL to the core is due
      - The core ends with the CONTROL value after the reset, or with the one
        before it if the reload left first.

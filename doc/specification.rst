@@ -189,8 +189,8 @@ steps in order:
    same tag in the same cycle, or if it matches a valid FR1 or FR2 tag.
 
 The append pointer is shared by all banks. It is slot 0 after reset and moves
-on by one slot (5 wraps to 0) on every third edge, counting from the first
-edge after reset.
+on by one slot (5 wraps to 0) on the third edge after the edge on which the
+synchronized reset ends, and on every third edge after that.
 
 A miss that finds its bank's queue full is not queued; its replay misses again
 and is queued later. Replays come every three edges and the append pointer
@@ -436,10 +436,12 @@ Replacement
 ===========
 
 Each entry has a valid bit and a two-bit use count. An insert sets the count
-to 1. An entry matched by at least one registered T1 match in a cycle gains
-one (saturating at 3) on the next edge. Every sixteenth cycle (when a free
-running four-bit counter that starts at zero after reset reads 15) every count
-is halved on the same edge, after the gain.
+to 1, whatever a gain or a halving on that edge would do. An entry matched by
+at least one registered T1 match in a cycle gains one (saturating at 3) on the
+next edge. Every count is halved, after the gain, on the sixteenth edge after
+the edge on which the synchronized reset ends, and on every sixteenth edge
+after that (when a free running four-bit counter that starts at zero reads
+15).
 
 In every cycle the replacement unit chooses four distinct victims for the
 inserts of the next edge but one, and registers them. The candidates are taken
