@@ -160,7 +160,10 @@ Clocks and resets
    * - ``scan_en``
      - low in functional use; high shifts the 16 chains
 
-Both resets must be applied at power-up. Either may be applied alone later.
+Both resets must be applied at power-up, and the two clocks must start within
+8 ns of each other. The minimum lengths then hold from any start state of the
+flops, whichever clock starts and whichever reset is released first. Either
+reset may be applied alone later.
 
 The timing model gives each clock's insertion from its port to the
 registers, early and late, in ps (run 7):

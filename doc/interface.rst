@@ -291,13 +291,20 @@ Reset
        are kept, and a write already in the write registers still lands.
        Release follows the same count: the synchronized reset ends on the
        second edge that samples ``rst_n`` high, and ``iq_stall`` falls on the
-       edge after it.
+       edge after it. The core then works with the reset value of CONTROL
+       until it takes CONTROL's value from the fabric side.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - the AHB registers take their reset values. The core keeps working with
-       the mode bits it has. A transfer started in the first cycle after
-       ``hresetn`` rises is held with wait states until the synchronized reset
-       ends, then completed.
+       the mode bits it has, and a CONTROL or COMMAND write already sent still
+       reaches it. A transfer started in the first cycle after ``hresetn``
+       rises is held with wait states until the synchronized reset ends, then
+       completed.
+
+Both resets must be low at power-up, and the two clocks must start within
+8 ns of each other. The minimum lengths then hold whichever clock starts first
+and whichever reset is released first, from any start state of the flops, and
+the core's copy of CONTROL never holds a value that CONTROL did not hold.
 
 ``test_mode`` high bypasses both reset synchronizers, so that scan controls the
 resets.

@@ -245,7 +245,8 @@ core. The core loads its copy of CONTROL on the third ``clk`` edge after the end
 of the write's data phase, and a clear acts one edge later. A counter or STATUS
 read that follows the write on the bus is captured after the write has acted.
 A fabric reset leaves the core's copy as it is, so CONTROL may read its reset
-value while the core still works with the bits written before.
+value while the core still works with the bits written before. The core's copy
+only ever holds the reset value of CONTROL or a value that CONTROL held.
 
 Resets
 ------
@@ -263,6 +264,10 @@ pin changes, on assertion and on release. Both resets are applied at power-up.
        reset value. STATUS[2] rises about three ``clk`` edges and two to three
        ``hclk`` edges after the core enters reset, and falls as long after it
        leaves.
+   * - STATUS[2] rises
+     - The control toggle clears, and the fabric copies CONTROL for the core
+       with no COMMAND bit. The core may load that copy once its reset has
+       ended, ahead of the reload.
    * - read of a counter or STATUS while STATUS[2] is set
      - Completes at once and reads zero, apart from STATUS[2].
    * - core reset while a read waits for its snapshot
@@ -274,10 +279,12 @@ pin changes, on assertion and on release. Both resets are applied at power-up.
      - CONTROL is sent to the core again, including any value written during
        the reset.
    * - fabric reset
-     - ID, CONTROL and the handshakes take their reset values. Counters,
-       sticky bits and the core's copy of CONTROL are kept. A transfer still in
-       its data phase when the synchronized reset rises ends with ``hreadyout``
-       high and no effect.
+     - ID, CONTROL and the snapshot handshake take their reset values.
+       Counters, sticky bits and the core's copy of CONTROL are kept. Nothing
+       is sent to the core during the reset, and a CONTROL or COMMAND write
+       already sent still reaches it. A transfer still in its data phase when
+       the synchronized reset rises ends with ``hreadyout`` high and no
+       effect.
    * - fabric reset while a reload of CONTROL to the core is due
      - The core ends with the CONTROL value after the reset, or with the one
        before it if the reload left first.
@@ -288,8 +295,9 @@ pin changes, on assertion and on release. Both resets are applied at power-up.
 ``hreadyout`` is high while ``hresetn`` is low, from the second ``hclk`` edge
 after it falls. The minimum reset lengths in the Reset section cover both
 synchronizers, the clock-gate latches, and one ``hclk`` cycle in which the
-fabric sees the core reset. They also cover the second fabric reset cycle, in
-which the handshake toggle and the COMMAND bits clear.
+fabric sees the core reset. At power-up they hold from any start state of the
+flops when the two clocks start within 8 ns of each other, so no unwritten
+CONTROL value or COMMAND bit reaches the core after its reset.
 
 Clock crossings
 ---------------
@@ -333,8 +341,12 @@ synchronized toggle marks. Register names are those of the flattened netlist.
 
 The core answers each request toggle one edge after it arrives, also in reset,
 so neither handshake waits on the core. The fabric gives up a waiting read when
-it sees the core's reset. A fabric reset clears the request toggles, which the
-core may take as one more request. That request carries no COMMAND bit and no
-new CONTROL value. Held words change no earlier than two ``hclk`` edges after their
-toggle, and the core takes them within three ``clk`` periods of it, which holds
-while the ``hclk`` period exceeds 1.5 ``clk`` periods.
+it sees the core's reset. A fabric reset clears the snapshot request toggle,
+which the core may take as one more snapshot, and the fabric ignores the
+answer. The control request toggle changes only with a send, or when the
+fabric sees the core in reset and clears it. Both load the crossing copy of
+CONTROL and COMMAND on the same edge, the clearing with CONTROL's value and no
+COMMAND bit, so every request that the core takes carries a value of CONTROL.
+A held word changes only with its toggle, once the previous transfer has been
+acknowledged. The one exception is a send followed on the next ``hclk`` edge
+by the clearing. The core is then still in reset and drops that word.

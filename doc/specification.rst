@@ -494,21 +494,62 @@ their reset values, ``iq_stall`` is high, and sources get neither hit nor miss.
 The SRAM contents are kept. ``wb_valid`` and ``rn_free_valid`` must be low
 until ``iq_stall`` has fallen, because the east edge cannot refuse a transfer.
 The core's copy of the mode bits takes its reset value and is reloaded from
-CONTROL after the reset.
+CONTROL after the reset. It only ever holds its reset value or a value that
+CONTROL has held. After a core reset it takes CONTROL's current value with the
+reload at the latest.
 
-A fabric reset alone leaves the core running with its current mode bits. A
-core reset alone completes a waiting counter read with zero (or with the
-snapshot, if the core took it just before the reset), and makes later counter
-reads complete at once with zero until the fabric side sees the reset end.
+A fabric reset alone leaves the core running with its current mode bits. It
+sends nothing to the core, and a CONTROL or COMMAND write already in flight
+still reaches it. A core reset alone completes a waiting counter read with
+zero (or with the snapshot, if the core took it just before the reset), and
+makes later counter reads complete at once with zero until the fabric side
+sees the reset end.
+
+The control request toggle only changes in two ways. A send flips it and
+loads the crossing copy of CONTROL and COMMAND on the same ``hclk`` edge, and
+no send is made while the fabric is in reset or sees the core in reset. While
+the fabric sees the core in reset it holds the toggle low, and the edge that
+clears it loads the crossing copy with the value CONTROL takes on that edge
+and no COMMAND bit. The core may take that change as one more request, also
+after its own reset has ended, and then loads a value of CONTROL early. The
+snapshot request toggle is cleared by a fabric reset, and the fabric ignores
+the answer to that change.
 
 Minimum reset lengths: ``rst_n`` low for 16 ``clk`` cycles, and ``hresetn`` low
-for 4 ``hclk`` cycles. The core reset must be seen by the fabric side's
-two-flop synchronizer (three ``hclk`` edges, 12 ns or 10.5 ``clk`` cycles) and
-must cover its own synchronizer, the clock-gate latch and one clearing edge;
-16 cycles (18.3 ns) covers all of these. The fabric reset must cover its own
-synchronizer and the clearing of its handshake toggles, which four ``hclk``
-cycles do. The core answers every request toggle within a few cycles, even in
-reset, so it never waits for the fabric side and needs no view of its reset.
+for 4 ``hclk`` cycles. We count the edges of each clock from the first one that
+samples its reset pin low. The synchronized core reset is applied on ``clk``
+edges 3 to 18 and the fabric reset on ``hclk`` edges 3 to 6. The core takes a
+toggle change on the fourth ``clk`` edge after it at the latest (the first
+synchronizer flop may resolve late), and the fabric sees a change from the
+core on the third ``hclk`` edge after it at the latest.
+
+* The core sets its reset flag on ``clk`` edge 3. The fabric sees it within
+  three ``hclk`` edges (12 ns), and a send on the last edge before that reaches
+  the core's copy within four ``clk`` edges more. That is ``clk`` edge 17 at
+  the latest, inside the core reset, so the core drops that word even if the
+  clearing edge changes it. The core reset also covers its own synchronizer
+  and the clock-gate latch. 16 cycles (18.3 ns) cover all of these, and the
+  fabric reloads CONTROL once it sees the reset end.
+* The fabric reset covers its own synchronizer and the clearing of the
+  snapshot toggle. The core answers every request toggle within a few cycles,
+  even in reset, so it never waits for the fabric side and needs no view of
+  its reset.
+
+At power-up every flop starts in an unknown state, and each domain may do
+anything on the first two edges of its clock, before its synchronized reset
+acts. That includes a change of a request toggle with an unknown word, so
+both clocks must start within 8 ns of each other (two ``hclk`` cycles).
+
+* If ``hclk`` starts last, its second edge comes at most 12 ns after the first
+  ``clk`` edge, before ``clk`` edge 12. Whatever the fabric sends on its first
+  two edges reaches the core's copy by ``clk`` edge 15, inside the core reset,
+  and from its third edge the fabric sends only CONTROL's own values.
+* If ``clk`` starts last, its third edge comes at most 10.3 ns after the first
+  ``hclk`` edge, before ``hclk`` edge 4. From that edge the core's reset flag
+  is set and its acknowledge toggles follow their requests, and the fabric
+  sees both by ``hclk`` edge 6, the last with its reset applied.
+
+Either reset may be released first, and a longer reset changes none of this.
 
 Floorplan
 =========
