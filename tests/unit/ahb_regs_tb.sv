@@ -797,3 +797,457 @@ module ahb_regs_tb;
   end
 
 endmodule
+
+// Unit bench: power-up of ahb_regs and event_counters from a random state of
+// every flop, both resets at their minimum lengths, the clocks started up to
+// 8 ns apart in either order (+spread=ns to try other limits)
+module ahb_regs_power_up_tb;
+
+  localparam real CLK_HALF = 0.5714;
+  localparam real HCLK_HALF = 2.0;
+  localparam int  TRIALS = 4000;
+  localparam logic [3:0] RESET_MODE = 4'b0111;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic clk_run = 1'b0;
+  logic hclk_run = 1'b0;
+  real  clk_start;
+  real  hclk_start;
+  real  start_spread = 8.0;
+  int   errors = 0;
+
+  // Each clock starts low, rises first at its start time and stops low
+  always begin
+    wait (clk_run);
+    #(clk_start);
+    while (clk_run) begin
+      clk = 1'b1;
+      #(CLK_HALF);
+      clk = 1'b0;
+      #(CLK_HALF);
+    end
+  end
+
+  always begin
+    wait (hclk_run);
+    #(hclk_start);
+    while (hclk_run) begin
+      hclk = 1'b1;
+      #(HCLK_HALF);
+      hclk = 1'b0;
+      #(HCLK_HALF);
+    end
+  end
+
+  // Ports
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'd0;
+  logic        hwrite = 1'b0;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+
+  logic        core_reset;
+  logic        count_enable;
+  logic        hold_enable;
+  logic [1:0]  stall_level;
+  logic        core_in_reset;
+  logic        snapshot_request;
+  logic [2:0]  snapshot_select;
+  logic        snapshot_acknowledge;
+  logic [31:0] snapshot_data;
+  logic        control_request;
+  logic [3:0]  control_mode;
+  logic [1:0]  control_command;
+  logic        control_acknowledge;
+
+  reset_sync u_core_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (1'b0),
+    .reset_out  (core_reset)
+  );
+
+  event_counters u_counters (
+    .clk                  (clk),
+    .reset                (core_reset),
+    .scan_enable          (1'b0),
+    .hit_increment        (3'd0),
+    .miss_increment       (3'd0),
+    .dead_write_increment (3'd0),
+    .conflict_increment   (4'd0),
+    .overflow_increment   (3'd0),
+    .late_increment       (3'd0),
+    .count_enable         (count_enable),
+    .hold_enable          (hold_enable),
+    .stall_level          (stall_level),
+    .core_in_reset        (core_in_reset),
+    .snapshot_request     (snapshot_request),
+    .snapshot_select      (snapshot_select),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .snapshot_data        (snapshot_data),
+    .control_request      (control_request),
+    .control_mode         (control_mode),
+    .control_command      (control_command),
+    .control_acknowledge  (control_acknowledge)
+  );
+
+  ahb_regs u_ahb (
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
+    .test_mode            (1'b0),
+    .scan_enable          (1'b0),
+    .hsel                 (hsel),
+    .haddr                (haddr),
+    .htrans               (htrans),
+    .hwrite               (hwrite),
+    .hsize                (3'd2),
+    .hwdata               (hwdata),
+    .hready               (hready),
+    .hrdata               (hrdata),
+    .hreadyout            (hreadyout),
+    .hresp                (hresp),
+    .core_in_reset        (core_in_reset),
+    .snapshot_request     (snapshot_request),
+    .snapshot_select      (snapshot_select),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .snapshot_data        (snapshot_data),
+    .control_request      (control_request),
+    .control_mode         (control_mode),
+    .control_command      (control_command),
+    .control_acknowledge  (control_acknowledge)
+  );
+
+  // Interconnect: its own data-phase flag clears at the pin
+  logic ours = 1'b0;
+
+  assign hready = ours ? hreadyout : 1'b1;
+
+  always @(posedge hclk)
+    if (!hresetn)
+      ours <= 1'b0;
+    else if (hready)
+      ours <= hsel && htrans[1];
+
+  // Random start state of every flop of the five units
+  task automatic scramble();
+    u_core_reset.first_stage  = $urandom;
+    u_core_reset.second_stage = $urandom;
+
+    u_counters.core_in_reset     = $urandom;
+    u_counters.hit_events        = $urandom;
+    u_counters.miss_events       = $urandom;
+    u_counters.dead_write_events = $urandom;
+    u_counters.conflict_events   = $urandom;
+    u_counters.overflow_events   = $urandom;
+    u_counters.late_events       = $urandom;
+    u_counters.clear_counters    = $urandom;
+    u_counters.clear_status      = $urandom;
+    u_counters.count_enable      = $urandom;
+    u_counters.hold_enable       = $urandom;
+    u_counters.stall_level       = $urandom;
+    u_counters.overflow_seen     = $urandom;
+    u_counters.late_seen         = $urandom;
+    u_counters.snapshot_data     = $urandom;
+    for (int index = 0; index < 6; index++) begin
+      u_counters.low_count[index]  = $urandom;
+      u_counters.low_carry[index]  = $urandom;
+      u_counters.high_count[index] = $urandom;
+    end
+    u_counters.u_control_receiver.acknowledge              = $urandom;
+    u_counters.u_control_receiver.u_request_sync.first_stage  = $urandom;
+    u_counters.u_control_receiver.u_request_sync.second_stage = $urandom;
+    u_counters.u_snapshot_receiver.acknowledge              = $urandom;
+    u_counters.u_snapshot_receiver.u_request_sync.first_stage  = $urandom;
+    u_counters.u_snapshot_receiver.u_request_sync.second_stage = $urandom;
+
+    u_ahb.u_reset_sync.first_stage       = $urandom;
+    u_ahb.u_reset_sync.second_stage      = $urandom;
+    u_ahb.u_core_reset_sync.first_stage  = $urandom;
+    u_ahb.u_core_reset_sync.second_stage = $urandom;
+    u_ahb.transfer_pending  = $urandom;
+    u_ahb.transfer_write    = $urandom;
+    u_ahb.transfer_word     = $urandom;
+    u_ahb.transfer_index    = $urandom;
+    u_ahb.transfer_in_reset = $urandom;
+    u_ahb.error_second      = $urandom;
+    u_ahb.snapshot_select   = $urandom;
+    u_ahb.snapshot_waiting  = $urandom;
+    u_ahb.snapshot_ready    = $urandom;
+    u_ahb.read_data         = $urandom;
+    u_ahb.control_pending   = $urandom;
+    u_ahb.control_command   = $urandom;
+    u_ahb.count_enable      = $urandom;
+    u_ahb.hold_enable       = $urandom;
+    u_ahb.stall_level       = $urandom;
+    u_ahb.control_mode      = $urandom;
+    u_ahb.u_snapshot_sender.request                        = $urandom;
+    u_ahb.u_snapshot_sender.u_acknowledge_sync.first_stage  = $urandom;
+    u_ahb.u_snapshot_sender.u_acknowledge_sync.second_stage = $urandom;
+    u_ahb.u_control_sender.request                         = $urandom;
+    u_ahb.u_control_sender.u_acknowledge_sync.first_stage   = $urandom;
+    u_ahb.u_control_sender.u_acknowledge_sync.second_stage  = $urandom;
+  endtask
+
+  // Modes the core may hold: the reset value and whatever was written
+  logic [15:0] allowed;
+  logic        checking = 1'b0;
+  logic        core_reset_seen_high;
+  logic        core_released;
+  int          bad_modes;
+  int          bad_clears;
+
+  function automatic logic [3:0] mode_of(input logic [31:0] word);
+    logic [1:0] level;
+    level = word[9:8] == 2'd0 ? 2'd1 : word[9:8] == 2'd3 ? 2'd2 : word[9:8];
+    return {level, word[1:0]};
+  endfunction
+
+  // Released once the pin is high and the synchronized reset has ended
+  always @(posedge clk)
+    if (checking) begin
+      if (core_reset === 1'b1)
+        core_reset_seen_high <= 1'b1;
+      if (core_reset === 1'b0 && core_reset_seen_high && rst_n === 1'b1)
+        core_released <= 1'b1;
+    end
+
+  // The copy and the clear pulses from the edge after the synchronized reset ends
+  always @(negedge clk)
+    if (checking && core_released) begin
+      if (allowed[{stall_level, hold_enable, count_enable}] !== 1'b1) begin
+        bad_modes++;
+        if (bad_modes == 1)
+          $display("ERROR %0t: core copy %b was never written (clk start %0.3f, hclk start %0.3f)",
+                   $time, {stall_level, hold_enable, count_enable}, clk_start, hclk_start);
+      end
+      if (u_counters.clear_counters !== 1'b0 || u_counters.clear_status !== 1'b0) begin
+        bad_clears++;
+        if (bad_clears == 1)
+          $display("ERROR %0t: clear after the core reset with no COMMAND written", $time);
+      end
+    end
+
+  // Resets released once the minimum count of edges has sampled them low
+  int core_edges;
+  int fabric_edges;
+  real core_release_time;
+  real fabric_release_time;
+  int  fabric_extra;
+
+  always @(posedge clk)
+    if (checking && !rst_n) begin
+      core_edges++;
+      if (core_edges == 16) begin
+        #($urandom_range(1000, 50) / 1000.0 * (2 * CLK_HALF - 0.1));
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+    end
+
+  always @(posedge hclk)
+    if (checking && !hresetn) begin
+      fabric_edges++;
+      if (fabric_edges == 4 + fabric_extra) begin
+        #($urandom_range(1000, 50) / 1000.0 * (2 * HCLK_HALF - 0.1));
+        hresetn = 1'b1;
+        fabric_release_time = $realtime;
+      end
+    end
+
+  // One CONTROL write on the bus, from the address phase on an hclk edge
+  task automatic control_write(input logic [31:0] word);
+    @(posedge hclk);
+    #0.1;
+    hsel   = 1'b1;
+    htrans = 2'd2;
+    hwrite = 1'b1;
+    haddr  = 12'h004;
+    do @(posedge hclk); while (!hready);
+    #0.1;
+    hsel   = 1'b0;
+    htrans = 2'd0;
+    hwdata = word;
+    allowed[mode_of(word)] = 1'b1;
+    do @(posedge hclk); while (!hready);
+    #0.1;
+  endtask
+
+  int  trial;
+  int  failed_trials = 0;
+  int  hclk_first = 0;
+  int  clk_first = 0;
+  int  core_released_first = 0;
+  int  fabric_released_first = 0;
+  int  with_write = 0;
+  int  not_settled = 0;
+  logic [31:0] word;
+  logic [3:0]  final_mode;
+
+  task automatic power_up(input real clk_at, input real hclk_at, input logic write);
+    // Clocks stopped low, every flop random, both pins low
+    clk_run  = 1'b0;
+    hclk_run = 1'b0;
+    #20;
+    checking = 1'b0;
+    rst_n    = 1'b0;
+    hresetn  = 1'b0;
+    hsel     = 1'b0;
+    htrans   = 2'd0;
+    hwdata   = $urandom;
+    #1;
+    scramble();
+    allowed              = '0;
+    allowed[RESET_MODE]  = 1'b1;
+    final_mode           = RESET_MODE;
+    core_edges           = 0;
+    fabric_edges         = 0;
+    core_reset_seen_high = 1'b0;
+    core_released        = 1'b0;
+    bad_modes            = 0;
+    bad_clears           = 0;
+    clk_start            = clk_at;
+    hclk_start           = hclk_at;
+    #1;
+    checking = 1'b1;
+    clk_run  = 1'b1;
+    hclk_run = 1'b1;
+
+    // Optionally one CONTROL write soon after the fabric reset
+    wait (hresetn === 1'b1);
+    if (write) begin
+      repeat ($urandom_range(6, 0)) @(posedge hclk);
+      word = $urandom;
+      control_write(word);
+      final_mode = mode_of(word);
+    end
+    wait (rst_n === 1'b1);
+    repeat (40) @(posedge hclk);
+
+    // The core ends with CONTROL's value
+    if ({stall_level, hold_enable, count_enable} !== final_mode) begin
+      not_settled++;
+      errors++;
+      $display("ERROR %0t: core copy %b, CONTROL holds %b", $time,
+               {stall_level, hold_enable, count_enable}, final_mode);
+    end
+    if (bad_modes != 0 || bad_clears != 0) begin
+      errors++;
+      failed_trials++;
+    end
+    if (hclk_at > clk_at)
+      clk_first++;
+    else
+      hclk_first++;
+    if (core_release_time < fabric_release_time)
+      core_released_first++;
+    else
+      fabric_released_first++;
+    with_write += write;
+  endtask
+
+  real offset;
+  int  seed;
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("spread=%f", start_spread));
+    // The reported case: clk first, hclk rising first at 6 ns, both pins
+    // released at 18.5 ns, the handshake idle and the crossing copy at 0000
+    fabric_extra = 0;
+    power_up_fixed();
+
+    for (trial = 0; trial < TRIALS; trial++) begin
+      offset = ($urandom_range(2000, 0) / 1000.0 - 1.0) * start_spread;
+      fabric_extra = $urandom_range(3, 0) == 0 ? $urandom_range(6, 1) : 0;
+      if (offset > 0)
+        power_up(0.2 + $urandom_range(1000, 0) / 1000.0, 0.2 + offset, $urandom_range(1, 0));
+      else
+        power_up(0.2 - offset, 0.2 + $urandom_range(1000, 0) / 1000.0, $urandom_range(1, 0));
+    end
+    clk_run  = 1'b0;
+    hclk_run = 1'b0;
+
+    $display("power-up: %0d trials, %0d failed; clk first %0d, hclk first %0d; rst_n released first %0d, hresetn first %0d; with a write %0d",
+             TRIALS, failed_trials, clk_first, hclk_first, core_released_first, fabric_released_first, with_write);
+    if (clk_first == 0 || hclk_first == 0 || core_released_first == 0 || fabric_released_first == 0)
+      check_failed("not every start and release order was drawn");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  task automatic check_failed(input string message);
+    errors++;
+    $display("ERROR: %s", message);
+  endtask
+
+  task automatic power_up_fixed();
+    clk_run  = 1'b0;
+    hclk_run = 1'b0;
+    #20;
+    checking = 1'b0;
+    rst_n    = 1'b0;
+    hresetn  = 1'b0;
+    #1;
+    scramble();
+    u_ahb.control_mode = 4'b0000;
+    u_ahb.control_command = 2'b00;
+    u_ahb.u_control_sender.request = 1'b1;
+    u_ahb.u_control_sender.u_acknowledge_sync.first_stage  = 1'b1;
+    u_ahb.u_control_sender.u_acknowledge_sync.second_stage = 1'b1;
+    u_counters.u_control_receiver.acknowledge              = 1'b1;
+    u_counters.u_control_receiver.u_request_sync.first_stage  = 1'b1;
+    u_counters.u_control_receiver.u_request_sync.second_stage = 1'b1;
+    u_ahb.control_pending = 1'b0;
+    u_ahb.u_reset_sync.first_stage       = 1'b1;
+    u_ahb.u_reset_sync.second_stage      = 1'b1;
+    u_ahb.u_core_reset_sync.first_stage  = 1'b1;
+    u_ahb.u_core_reset_sync.second_stage = 1'b1;
+    u_counters.core_in_reset             = 1'b1;
+    u_core_reset.first_stage             = 1'b0;
+    u_core_reset.second_stage            = 1'b0;
+    allowed              = '0;
+    allowed[RESET_MODE]  = 1'b1;
+    core_edges           = 100;
+    fabric_edges         = 100;
+    core_reset_seen_high = 1'b0;
+    core_released        = 1'b0;
+    bad_modes            = 0;
+    bad_clears           = 0;
+    clk_start            = 0.5714;
+    hclk_start           = 6.0;
+    #1;
+    checking = 1'b1;
+    clk_run  = 1'b1;
+    hclk_run = 1'b1;
+    #18.5;
+    rst_n    = 1'b1;
+    hresetn  = 1'b1;
+    repeat (60) @(posedge hclk);
+    if (bad_modes != 0 || bad_clears != 0) begin
+      errors++;
+      $display("ERROR: the reported case loads an unwritten CONTROL");
+    end
+    if ({stall_level, hold_enable, count_enable} !== RESET_MODE) begin
+      errors++;
+      $display("ERROR: reported case ends with core copy %b", {stall_level, hold_enable, count_enable});
+    end
+  endtask
+
+  initial begin
+    #3000000;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

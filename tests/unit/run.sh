@@ -25,7 +25,8 @@ for file in "$kit_cells" "$macro_model"; do
 done
 [ "$status" -eq 0 ] || exit 1
 
-# Bench name, then the RTL modules it needs
+# Bench name, then the RTL modules it needs. A bench kept in another
+# bench's file is named as bench@file.
 benches=(
   "sync_2ff_tb sync_2ff"
   "reset_sync_tb reset_sync"
@@ -34,18 +35,21 @@ benches=(
   "toggle_handshake_tb toggle_sender toggle_receiver sync_2ff"
   "event_counters_tb event_counters toggle_receiver sync_2ff clock_gate"
   "ahb_regs_tb ahb_regs event_counters reset_sync toggle_sender toggle_receiver sync_2ff clock_gate"
+  "ahb_regs_power_up_tb@ahb_regs_tb ahb_regs event_counters reset_sync toggle_sender toggle_receiver sync_2ff clock_gate"
 )
 
 # A run passes only if it compiles, ends in time, and its last line is BENCH PASS.
 # The kit's cell model makes Icarus print 'sorry: ifnone' notes, which we drop.
 for entry in "${benches[@]}"; do
   read -r bench modules <<<"$entry"
+  file=${bench#*@}
+  bench=${bench%@*}
   sources=()
   for module in $modules; do
     sources+=("rtl/$module.sv")
   done
 
-  if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" "tests/unit/$bench.sv" "${sources[@]}" \
+  if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" "tests/unit/$file.sv" "${sources[@]}" \
        "$macro_model" "$kit_cells" >"$out/$bench.compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$out/$bench.compile.log"
     echo "FAIL: $bench does not compile"
