@@ -154,23 +154,19 @@ module ahb_regs #(
   logic control_busy;
   logic control_send;
   logic control_pending;
-  logic reset_previous;
-  logic control_reset;
+  logic control_clear;
 
-  assign control_send = !control_busy && !core_reset_seen && (control_pending || control_write);
+  assign control_send = !reset && !control_busy && !core_reset_seen && (control_pending || control_write);
 
-  // The request toggle and the COMMAND bits clear in the second reset cycle,
-  // two fabric cycles after the last write could send them. The core takes
-  // the data within three core cycles of the toggle, so it never meets the
-  // clearing, and a toggle that the clearing starts carries no COMMAND bit.
-  always_ff @(posedge hclk)
-    reset_previous <= reset;
-
-  assign control_reset = reset && reset_previous;
+  // The request toggle is held low while we see the core in reset, never by
+  // our own reset. The edge that clears it also loads the copy that crosses,
+  // so the core may take that change as a request but only ever gets a value
+  // of CONTROL with it, even when its reset has already ended.
+  assign control_clear = core_reset_seen && control_request;
 
   toggle_sender u_control_sender (
     .clk         (hclk),
-    .reset       (control_reset),
+    .reset       (core_reset_seen),
     .send        (control_send),
     .acknowledge (control_acknowledge),
     .request     (control_request),
@@ -189,7 +185,7 @@ module ahb_regs #(
   // COMMAND bits written while the core is in reset are dropped, since its
   // reset clears the counters and the sticky bits anyway.
   always_ff @(posedge hclk)
-    if (control_reset)
+    if (core_reset_seen)
       control_command <= 2'd0;
     else if (control_send)
       control_command <= control_write && select_command ? hwdata[1:0] : 2'd0;
@@ -223,20 +219,20 @@ module ahb_regs #(
       stall_level  <= written_stall_level;
     end
 
-  // The copy that crosses changes only with a send. A fabric reset leaves it,
-  // so a transfer that the cleared request toggle starts carries bits that
-  // the core has already been sent.
+  // Copy that crosses, loaded with the value CONTROL takes on the same edge
   logic mode_clk;
 
   clock_gate u_mode_gate (
     .clk         (hclk),
-    .enable      (control_send),
+    .enable      (control_send || control_clear),
     .test_enable (scan_enable),
     .gated_clk   (mode_clk)
   );
 
   always_ff @(posedge mode_clk)
-    if (control_update)
+    if (reset)
+      control_mode <= {2'd1, 1'b1, 1'b1};
+    else if (control_update)
       control_mode <= {written_stall_level, hwdata[1:0]};
     else
       control_mode <= {stall_level, hold_enable, count_enable};

@@ -30,7 +30,7 @@ reason = "The request and acknowledge toggles of the snapshot and control handsh
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot_data*", "u_ahb.snapshot_select*", "u_ahb.control_mode*", "u_ahb.control_command*"]
-reason = "The snapshot select and word, the mode bits and the command bits stay stable while their toggle is in flight, and the other domain takes them only in the arrival cycle that its synchronized toggle gives."
+reason = "The snapshot select and word, the mode bits and the command bits change only on the edge that flips their toggle, and stay stable while it is in flight except when the control toggle is cleared for a core reset that drops the word. The other domain takes them only in the arrival cycle that its synchronized toggle gives."
 
 # Scan
 [[inserted]]

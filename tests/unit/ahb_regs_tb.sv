@@ -155,12 +155,11 @@ module ahb_regs_tb;
     end
   end
 
-  // Data that crosses holds while its handshake is busy. A fabric reset may
-  // clear CONTROL and COMMAND in flight, but two edges or more after the send.
+  // Data that crosses holds while its handshake is busy. Only the clearing
+  // for a core reset may change CONTROL and COMMAND in flight, and then the
+  // core is in reset.
   logic        control_was_busy = 1'b0;
-  logic        control_was_reset = 1'b0;
-  int          control_since_send = 0;
-  int          control_was_since_send = 0;
+  logic        control_was_clear = 1'b0;
   logic        snapshot_was_busy = 1'b0;
   logic [3:0]  last_mode;
   logic [1:0]  last_command;
@@ -169,16 +168,14 @@ module ahb_regs_tb;
 
   always @(posedge hclk) begin
     control_changed = control_mode !== last_mode || control_command !== last_command;
-    if (monitor_on && control_changed && control_was_busy && !control_was_reset)
+    if (monitor_on && control_changed && control_was_busy && !control_was_clear)
       check(1'b0, "CONTROL changed while in flight");
-    if (monitor_on && control_changed && control_was_reset && control_was_since_send < 1)
-      check(1'b0, "CONTROL cleared in the cycle after its send");
+    if (monitor_on && control_changed && control_was_busy && control_was_clear)
+      check(core_reset === 1'b1, "CONTROL cleared in flight outside the core reset");
     if (monitor_on && snapshot_was_busy)
       check(snapshot_select === last_select, "snapshot select changed while in flight");
     control_was_busy       <= u_ahb.control_busy;
-    control_was_reset      <= u_ahb.control_reset;
-    control_was_since_send <= control_since_send;
-    control_since_send     <= u_ahb.control_send ? 0 : control_since_send + 1;
+    control_was_clear      <= u_ahb.core_reset_seen;
     snapshot_was_busy      <= u_ahb.snapshot_busy;
     last_mode              <= control_mode;
     last_command           <= control_command;
@@ -749,7 +746,7 @@ module ahb_regs_tb;
       fork
         fabric_reset_pulse_after(offset / 2, 1'b0);
         begin
-          wait (u_ahb.control_reset === 1'b1);
+          wait (u_ahb.reset === 1'b1);
           reload_sent = !u_ahb.control_pending;
         end
       join
