@@ -1058,22 +1058,48 @@ module ahb_regs_power_up_tb;
       end
     end
 
-  // One CONTROL write on the bus, from the address phase on an hclk edge
-  task automatic control_write(input logic [31:0] word);
+  // One transfer on the bus, from the address phase on an hclk edge
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data);
     @(posedge hclk);
     #0.1;
     hsel   = 1'b1;
     htrans = 2'd2;
-    hwrite = 1'b1;
-    haddr  = 12'h004;
+    hwrite = write;
+    haddr  = address;
     do @(posedge hclk); while (!hready);
     #0.1;
     hsel   = 1'b0;
     htrans = 2'd0;
-    hwdata = word;
-    allowed[mode_of(word)] = 1'b1;
+    hwdata = data;
     do @(posedge hclk); while (!hready);
+    read_data = hrdata;
     #0.1;
+  endtask
+
+  task automatic control_write(input logic [31:0] word);
+    logic [31:0] unused;
+    allowed[mode_of(word)] = 1'b1;
+    transfer(1'b1, 12'h004, word, unused);
+  endtask
+
+  // No event is ever counted, so a counter reads zero and STATUS reads zero
+  // or the core-in-reset bit. Anything else is a snapshot nobody took.
+  int bad_reads;
+  int reads;
+
+  task automatic counter_read();
+    logic [11:0] address;
+    logic [31:0] data;
+    address = $urandom_range(1, 0) ? 12'h008 : 12'(4 * $urandom_range(9, 4));
+    transfer(1'b0, address, '0, data);
+    reads++;
+    if (!(data === 32'd0 || (address == 12'h008 && data === 32'd4))) begin
+      bad_reads++;
+      errors++;
+      $display("ERROR %0t: read of %h gave %h (clk start %0.3f, hclk start %0.3f)",
+               $time, address, data, clk_start, hclk_start);
+    end
   endtask
 
   int  trial;
@@ -1116,14 +1142,17 @@ module ahb_regs_power_up_tb;
     clk_run  = 1'b1;
     hclk_run = 1'b1;
 
-    // Optionally one CONTROL write soon after the fabric reset
+    // Optionally a counter read and one CONTROL write soon after the fabric reset
     wait (hresetn === 1'b1);
+    if ($urandom_range(1, 0))
+      counter_read();
     if (write) begin
       repeat ($urandom_range(6, 0)) @(posedge hclk);
       word = $urandom;
       control_write(word);
       final_mode = mode_of(word);
     end
+    counter_read();
     wait (rst_n === 1'b1);
     repeat (40) @(posedge hclk);
 
@@ -1174,6 +1203,7 @@ module ahb_regs_power_up_tb;
 
     $display("power-up: %0d trials, %0d failed; clk first %0d, hclk first %0d; rst_n released first %0d, hresetn first %0d; with a write %0d",
              TRIALS, failed_trials, clk_first, hclk_first, core_released_first, fabric_released_first, with_write);
+    $display("power-up: %0d counter and STATUS reads, %0d wrong", reads, bad_reads);
     if (clk_first == 0 || hclk_first == 0 || core_released_first == 0 || fabric_released_first == 0)
       check_failed("not every start and release order was drawn");
     if (errors == 0)
