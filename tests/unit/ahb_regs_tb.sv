@@ -802,7 +802,7 @@ module ahb_regs_power_up_tb;
 
   localparam real CLK_HALF = 0.5714;
   localparam real HCLK_HALF = 2.0;
-  localparam int  TRIALS = 4000;
+  localparam int  TRIALS = 3000;
   localparam logic [3:0] RESET_MODE = 4'b0111;
 
   logic clk = 1'b0;
@@ -931,6 +931,63 @@ module ahb_regs_power_up_tb;
       ours <= 1'b0;
     else if (hready)
       ours <= hsel && htrans[1];
+
+  // Late resolution of a first synchronizer stage. When its input changed in
+  // the last quarter period before an edge, the stage keeps its old value
+  // on that edge in half the cases, which delays the change by one edge.
+  // +late=0 turns this off.
+  int late_on = 1;
+  int late_count = 0;
+
+  task automatic resolve_late(inout logic stage, input real changed, input real edge_time, input real period);
+    if (changed < edge_time && edge_time - changed < period / 4 && $urandom_range(1, 0)) begin
+      stage = !stage;
+      late_count++;
+    end
+  endtask
+
+  real core_pin_changed;
+  real control_request_changed;
+  real snapshot_request_changed;
+  real fabric_pin_changed;
+  real core_flag_changed;
+  real control_acknowledge_changed;
+  real snapshot_acknowledge_changed;
+
+  always @(rst_n)                core_pin_changed = $realtime;
+  always @(control_request)      control_request_changed = $realtime;
+  always @(snapshot_request)     snapshot_request_changed = $realtime;
+  always @(hresetn)              fabric_pin_changed = $realtime;
+  always @(core_in_reset)        core_flag_changed = $realtime;
+  always @(control_acknowledge)  control_acknowledge_changed = $realtime;
+  always @(snapshot_acknowledge) snapshot_acknowledge_changed = $realtime;
+
+  // Applied just after the edge, once the stage has taken its input
+  real clk_edge;
+  real hclk_edge;
+
+  always @(posedge clk)
+    if (late_on) begin
+      clk_edge = $realtime;
+      #0.01;
+      resolve_late(u_core_reset.first_stage, core_pin_changed, clk_edge, 2 * CLK_HALF);
+      resolve_late(u_counters.u_control_receiver.u_request_sync.first_stage, control_request_changed,
+                   clk_edge, 2 * CLK_HALF);
+      resolve_late(u_counters.u_snapshot_receiver.u_request_sync.first_stage, snapshot_request_changed,
+                   clk_edge, 2 * CLK_HALF);
+    end
+
+  always @(posedge hclk)
+    if (late_on) begin
+      hclk_edge = $realtime;
+      #0.01;
+      resolve_late(u_ahb.u_reset_sync.first_stage, fabric_pin_changed, hclk_edge, 2 * HCLK_HALF);
+      resolve_late(u_ahb.u_core_reset_sync.first_stage, core_flag_changed, hclk_edge, 2 * HCLK_HALF);
+      resolve_late(u_ahb.u_control_sender.u_acknowledge_sync.first_stage, control_acknowledge_changed,
+                   hclk_edge, 2 * HCLK_HALF);
+      resolve_late(u_ahb.u_snapshot_sender.u_acknowledge_sync.first_stage, snapshot_acknowledge_changed,
+                   hclk_edge, 2 * HCLK_HALF);
+    end
 
   // Random start state of every flop of the five units
   task automatic scramble();
@@ -1109,6 +1166,8 @@ module ahb_regs_power_up_tb;
   int  core_released_first = 0;
   int  fabric_released_first = 0;
   int  with_write = 0;
+  int  failures_before;
+  int  core_reset_failures = 0;
   int  not_settled = 0;
   logic [31:0] word;
   logic [3:0]  final_mode;
@@ -1163,10 +1222,6 @@ module ahb_regs_power_up_tb;
       $display("ERROR %0t: core copy %b, CONTROL holds %b", $time,
                {stall_level, hold_enable, count_enable}, final_mode);
     end
-    if (bad_modes != 0 || bad_clears != 0) begin
-      errors++;
-      failed_trials++;
-    end
     if (hclk_at > clk_at)
       clk_first++;
     else
@@ -1176,6 +1231,36 @@ module ahb_regs_power_up_tb;
     else
       fabric_released_first++;
     with_write += write;
+
+    // Then a core reset alone at its minimum length, with a COMMAND clear
+    // sent before it in half the trials, so that the clearing of the toggle
+    // may carry the old COMMAND bits if they were kept. The checks rest from
+    // the write until the core reset ends.
+    core_reset_seen_high = 1'b0;
+    core_released        = 1'b0;
+    failures_before      = bad_modes + bad_clears;
+    if ($urandom_range(1, 0)) begin
+      transfer(1'b1, 12'h00C, 32'h3, word);
+      repeat (20) @(posedge hclk);
+    end
+    #($urandom_range(4000, 0) / 1000.0);
+    core_edges = 0;
+    rst_n      = 1'b0;
+    wait (rst_n === 1'b1);
+    repeat (40) @(posedge hclk);
+    if ({stall_level, hold_enable, count_enable} !== final_mode) begin
+      not_settled++;
+      errors++;
+      $display("ERROR %0t: core copy %b after a core reset, CONTROL holds %b", $time,
+               {stall_level, hold_enable, count_enable}, final_mode);
+    end
+    if (bad_modes + bad_clears > failures_before)
+      core_reset_failures++;
+
+    if (bad_modes != 0 || bad_clears != 0) begin
+      errors++;
+      failed_trials++;
+    end
   endtask
 
   real offset;
@@ -1185,6 +1270,7 @@ module ahb_regs_power_up_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("spread=%f", start_spread));
+    void'($value$plusargs("late=%d", late_on));
     // The reported case: clk first, hclk rising first at 6 ns, both pins
     // released at 18.5 ns, the handshake idle and the crossing copy at 0000
     fabric_extra = 0;
@@ -1204,6 +1290,8 @@ module ahb_regs_power_up_tb;
     $display("power-up: %0d trials, %0d failed; clk first %0d, hclk first %0d; rst_n released first %0d, hresetn first %0d; with a write %0d",
              TRIALS, failed_trials, clk_first, hclk_first, core_released_first, fabric_released_first, with_write);
     $display("power-up: %0d counter and STATUS reads, %0d wrong", reads, bad_reads);
+    $display("power-up: %0d trials failed in the core reset that follows", core_reset_failures);
+    $display("power-up: %0d late resolutions of a first synchronizer stage", late_count);
     if (clk_first == 0 || hclk_first == 0 || core_released_first == 0 || fabric_released_first == 0)
       check_failed("not every start and release order was drawn");
     if (errors == 0)

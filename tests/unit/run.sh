@@ -57,7 +57,7 @@ for entry in "${benches[@]}"; do
     continue
   fi
 
-  timeout 60 vvp -n "$out/$bench.vvp" >"$out/$bench.log" 2>&1
+  timeout 180 vvp -n "$out/$bench.vvp" >"$out/$bench.log" 2>&1
   code=$?
   last=$(grep -v '\$finish called' "$out/$bench.log" | tail -n 1)
   if [ "$code" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL\|^ERROR" "$out/$bench.log"; then
