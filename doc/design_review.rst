@@ -710,3 +710,152 @@ latency table of the register description now states it (last row).
        counters, and FR1 differed from the bus only at reset. A copy of
        the model that counts the dead write at c+4 failed four DEAD_WRITE
        reads of ``counter_snapshot`` in ``+test=ahb +seed=4``.
+
+Control handshake across resets
+===============================
+
+A fabric reset no longer touches the control handshake. ``ahb_regs`` sends
+nothing while its synchronized reset is high, and the control request toggle
+is held low instead while the fabric sees the core in reset
+(``core_reset_seen``). The edge that clears the toggle (``control_clear``)
+also loads the crossing copy ``control_mode`` with the value that CONTROL
+takes on that edge, which is the reset value while the fabric is in reset,
+and ``control_command`` clears on the same condition. Before, the toggle and
+the COMMAND bits cleared in the second cycle of the fabric's synchronized
+reset, and ``control_mode``, which has no reset, kept whatever it held. The
+snapshot handshake and the core reset flag are unchanged. The change is in
+commit 316d412, and *Register cache and bypass scoreboard: specification*
+(Resets) derives the minimum reset lengths and the power-up rule that the
+two clocks start within 8 ns of each other.
+
+The cases below were worked through the RTL of commit 316d412 edge by edge,
+counting each clock's edges from the first that samples its reset pin low.
+The core applies its reset on ``clk`` edges 3 to 18 and the fabric on
+``hclk`` edges 3 to 6 at the minimum lengths. For example, take ``clk``
+rising first at 0.57 ns, ``hclk`` rising first at 6 ns, both pins released
+at 18.5 ns, the control toggles idle at 1 and ``control_mode`` at 0000. Before
+the change the fabric cleared the toggle on ``hclk`` edge 4 (18 ns), the
+core's synchronizer took it on ``clk`` edges 17 and 18, its reset ended on
+edge 18 (20.0 ns), and edge 19 loaded 0000 into the core's copy. After the
+change the core sets its reset flag on ``clk`` edge 3 (2.9 ns), and the
+fabric sees it after ``hclk`` edge 2 (10 ns), or edge 3 if its first stage
+resolves late. It clears the toggle on the next edge (14 or 18 ns), which is
+inside its own reset, so ``control_mode`` takes the reset value of CONTROL
+on that edge. The core takes the change on ``clk`` edge 15 or 16 in the
+first case, in its reset, and on edge 19 or 20 in the second, where it loads
+the reset value that its copy already holds. The fabric sends CONTROL again
+once it sees the core reset end, and the copy never holds anything else. If
+the fabric's view of the core reset is already set at power-up, the clearing
+comes on ``hclk`` edge 1 or 2 with an unknown word, which the next paragraph
+covers.
+
+Each flop may hold anything up to the second edge of its own clock, so a
+change of a request toggle on ``hclk`` edge 1 or 2 can carry an unknown
+word. It must reach the core inside the core's reset, which is what the
+power-up rule gives. If ``hclk`` rises first 8 ns after ``clk``, its second
+edge comes at 12 ns and the core takes the change by ``clk`` edge 15, even
+when its first synchronizer stage resolves late. In the other order,
+``clk`` edge 3 comes before ``hclk`` edge 4, so the fabric sees the core
+reset flag and settled acknowledge toggles by its edge 6.
+
+The unit bench ``ahb_regs_power_up_tb`` starts every flop of ``ahb_regs``,
+``event_counters``, both toggle pairs and both reset synchronizers from a
+random value, starts the clocks up to 8 ns apart in either order, releases
+both resets after their minimum counts (a quarter of the trials hold
+``hresetn`` longer), writes CONTROL in half the trials, reads a counter or
+STATUS, and ends with a core reset alone. A first synchronizer stage whose
+input changed in the last quarter period before an edge keeps its old value
+in half the cases. On commit 18f7f7a its 3000 trials and the reported case
+pass, and ``tests/unit/run.sh`` passes all eight unit benches. The same
+bench failed the reported case and 81 of the 3000 trials on the RTL before
+the change, every failure with ``hclk`` starting 4.9 ns or more after
+``clk``. ``make xcheck XCHECK_NETLIST=`` passes on the RTL (78 ``clk`` and 21
+``hclk`` cycles, netlist not run), and the sign-off command's bench passes 16
+of 16 items with the figures of the frozen RTL (2,635 cycles, 4,203 dead
+writes). The change has not been synthesized or taken through the flow, so
+the crossing check on a netlist, timing, size and the scan chains are not
+yet measured. It has not had an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Power-up at the minimum lengths with ``hclk`` starting a few ns after
+       ``clk``: the fabric clears the control toggle in the second cycle of
+       its reset, the core takes the change after its own reset, and loads
+       the power-up value of ``control_mode`` (STALL_LEVEL 0, counting and
+       hold off).
+     - serious
+     - A fabric reset leaves the toggle alone. The toggle is cleared while
+       the fabric sees the core in reset, and the clearing edge loads
+       CONTROL's value into ``control_mode``.
+     - ``ahb_regs_power_up_tb``, its first case (the one above) and its
+       random trials
+   * - A reload of CONTROL due at power-up goes out on the first edge of the
+       fabric reset and carries the CONTROL register's value from before
+       that edge, unknown at power-up.
+     - serious
+     - ``control_send`` needs the synchronized reset low, and
+       ``control_mode`` takes the reset value on any edge of the fabric
+       reset.
+     - ``ahb_regs_power_up_tb`` (the failures before the change are not
+       split between this row and the one above). With the clocks up to
+       12 ns apart, a copy whose clearing loads the CONTROL register instead
+       of the reset value failed 24 of 3000 trials, and commit 18f7f7a
+       none
+   * - A core reset alone with the fabric running: the clearing of the
+       toggle reaches the core after its reset has ended.
+     - none
+     - None needed. The change carries CONTROL's value and no COMMAND bit,
+       so the core takes CONTROL early, which the register description
+       allows (STATUS[2] rises). A send on the edge before the clearing
+       reaches the core by ``clk`` edge 17, inside its reset.
+     - ``ahb_regs_tb`` (core reset sweeps; its held-word monitor requires
+       the core in reset whenever the clearing changes a word in flight);
+       the trailing core reset of ``ahb_regs_power_up_tb``, whose checks no
+       faulty copy made fail
+   * - COMMAND bits kept across the clearing deliver a second clear of the
+       counters or the sticky bits after a core reset.
+     - serious
+     - ``control_command`` clears while the fabric sees the core in reset.
+     - ``ahb_regs_power_up_tb``: with the clocks up to 12 ns apart a copy
+       without that clear gave 24 stray clear pulses in 3000 trials, commit
+       18f7f7a none
+   * - A fabric reset alone in the middle of a CONTROL or COMMAND write.
+     - none
+     - None needed. The write already sent reaches the core, and nothing is
+       sent during the reset. The core keeps its mode bits and CONTROL reads
+       its reset value.
+     - ``ahb_regs_tb`` (fabric reset during a control handshake, and the
+       sweep over the core's release with a reload due, which sees both
+       outcomes)
+   * - The snapshot request at power-up or after a fabric reset: a stale
+       acknowledge ends a read early, or the fabric takes a word that the
+       core did not copy after its reset.
+     - none
+     - None needed. The fabric takes a word only for a read that it sent
+       itself, once the acknowledge matches its own request, and within the
+       power-up rule the acknowledges have settled by the end of the fabric
+       reset.
+     - ``ahb_regs_power_up_tb``, 4,483 counter and STATUS reads with no
+       wrong word; a copy whose counters have no reset gave 564 wrong reads
+   * - The core reset flag at power-up: the fabric sees the core out of
+       reset while it is in reset, and sends a read or a write to it.
+     - none
+     - None needed. Within the power-up rule the flag is set by ``clk``
+       edge 3, before ``hclk`` edge 4, and the fabric sees it before its own
+       reset ends. A write sent earlier carries a value of CONTROL and is
+       taken in the core reset.
+     - ``ahb_regs_power_up_tb`` (STATUS reads give 0 or the core-in-reset
+       bit only)
+   * - The clocks start more than 8 ns apart.
+     - none
+     - Outside the interface. Any toggle change from the first two fabric
+       edges can then reach the core after its reset, whatever the RTL.
+     - ``ahb_regs_power_up_tb +spread=16``: 17 of 3000 trials failed, each
+       with ``hclk`` starting 12.9 ns or more after ``clk``; none with
+       ``clk`` starting last
