@@ -765,9 +765,10 @@ both resets after their minimum counts (a quarter of the trials hold
 ``hresetn`` longer), writes CONTROL in half the trials, reads a counter or
 STATUS, and ends with a core reset alone. A first synchronizer stage whose
 input changed in the last quarter period before an edge keeps its old value
-in half the cases. On commit 18f7f7a its 3000 trials and the reported case
-pass, and ``tests/unit/run.sh`` passes all eight unit benches. The same
-bench failed the reported case and 81 of the 3000 trials on the RTL before
+in half the cases. Its fixed first case is the power-up above, with the
+fabric's view of the core reset set from the start. On commit 18f7f7a its
+3000 trials and that first case pass, and ``tests/unit/run.sh`` passes all eight unit benches. The same
+bench failed that first case and 81 of the 3000 trials on the RTL before
 the change, every failure with ``hclk`` starting 4.9 ns or more after
 ``clk``. ``make xcheck XCHECK_NETLIST=`` passes on the RTL (78 ``clk`` and 21
 ``hclk`` cycles, netlist not run), and the sign-off command's bench passes 16

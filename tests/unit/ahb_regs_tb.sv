@@ -1271,7 +1271,7 @@ module ahb_regs_power_up_tb;
       void'($urandom(seed));
     void'($value$plusargs("spread=%f", start_spread));
     void'($value$plusargs("late=%d", late_on));
-    // The reported case: clk first, hclk rising first at 6 ns, both pins
+    // Fixed first case: clk first, hclk rising first at 6 ns, both pins
     // released at 18.5 ns, the handshake idle and the crossing copy at 0000
     fabric_extra = 0;
     power_up_fixed();
@@ -1351,11 +1351,11 @@ module ahb_regs_power_up_tb;
     repeat (60) @(posedge hclk);
     if (bad_modes != 0 || bad_clears != 0) begin
       errors++;
-      $display("ERROR: the reported case loads an unwritten CONTROL");
+      $display("ERROR: the fixed first case loads an unwritten CONTROL");
     end
     if ({stall_level, hold_enable, count_enable} !== RESET_MODE) begin
       errors++;
-      $display("ERROR: reported case ends with core copy %b", {stall_level, hold_enable, count_enable});
+      $display("ERROR: fixed first case ends with core copy %b", {stall_level, hold_enable, count_enable});
     end
   endtask
 
