@@ -51,7 +51,9 @@ Ports
      - out
      - 1
      - west
-     - issue hold
+     - issue hold, registered: high after a cycle in which an overflow
+       queue holds STALL_LEVEL or more writes, or a queued missed read
+       waits on an overflow-queue write for its bank, and high in reset
    * - ``rn_free_valid``
      - in
      - 4

@@ -94,7 +94,9 @@ is one 32-bit word.
      - STALL_LEVEL
      - 1
      - overflow-queue level that raises ``iq_stall``; legal 1 and 2, a written
-       0 is stored as 1 and 3 as 2
+       0 is stored as 1 and 3 as 2. At either level ``iq_stall`` also
+       rises while a queued missed read waits on an overflow-queue write for
+       its bank
 
 The other CONTROL bits read 0 and ignore writes.
 

@@ -192,6 +192,20 @@ The append pointer is shared by all banks. It is slot 0 after reset and moves
 on by one slot (5 wraps to 0) on every third edge, counting from the first
 edge after reset.
 
+A read held in step 2 raises ``iq_stall`` (see Backing writes), since
+otherwise one write per cycle to the bank, kept below STALL_LEVEL, could keep
+an overflow queue holding a write for that bank for ever. While the stall is
+high only replays are sourced and at most 32 writebacks arrive, so the queues
+lose the bank's writes and the read goes out. In every cycle in which a
+bank's list is not empty, its oldest entry is issued or the stall is
+requested, so two reads of the bank are never more than one stall apart. A
+stall lasts at most 264 cycles (Sizes and margins, Stall length) and a
+queued miss has at most three older entries, so its read is registered
+within 4 x (264 + 1) = 1,060 cycles of the edge that queues it, and one
+of the next three replays takes the fill. A queued missed source is
+therefore delivered within 355 replays. The bound is coarse, because
+it lets every write in the block wait for the held bank.
+
 A miss that finds its bank's queue full is not queued; its replay misses again
 and is queued later. Replays come every three edges and the append pointer
 moves on once in that time, so a replay that other slots keep crowding out
@@ -231,7 +245,7 @@ victims are never chosen again on the next one.
 
 Each bank has a write buffer of eight slots, two for each bus (slots 2j and
 2j+1 take only bus j), and each bus has an overflow queue that holds up to
-``OVERFLOW_DEPTH`` = 12 writes for all banks. In each cycle a bus feeds
+``OVERFLOW_DEPTH`` = 14 writes for all banks. In each cycle a bus feeds
 one write: the head of its overflow queue if that queue is not empty, else its
 eviction register. The feed goes into the lower free slot of the bus's pair in
 its bank on the next edge. A slot that the bank drains on that same edge
@@ -243,7 +257,7 @@ full is lost: it is counted as an overflow event and sets the sticky OVERFLOW
 status bit. This happens only when the execution side breaks the stall
 contract.
 
-An overflow queue is a ring of 13 slots that holds at most 12 writes. A free
+An overflow queue is a ring of 15 slots that holds at most 14 writes. A free
 clears a matching entry in place and leaves a hole, which still counts toward
 the queue's occupancy (for the stall and for full) until it reaches the head,
 where it is popped in one cycle without a feed. A head whose tag matches FR1
@@ -253,13 +267,13 @@ free becomes a hole on the next edge, not on the edge of the free.
 
 The writes and holes of a queue take one slot each, in order from the head, so
 they fill as many slots as the count, and the tail is the slot after them.
-Since the count never passes 12, the tail slot never holds a write or a hole.
+Since the count never passes 14, the tail slot never holds a write or a hole.
 Reset starts every ring with a count of 0 and head and tail on slot 0. A push
 fills the tail slot and moves the tail on, a pop frees the head slot, and a
 free only turns a counted slot into a hole. When a full queue pops and pushes
 on one edge, the write fills the tail slot and the tail moves on to the slot
-that the head has just left, with the count still at 12. For example, a full
-queue with its head at slot 3 holds slots 3 to 12, 0 and 1, and its tail is
+that the head has just left, with the count still at 14. For example, a full
+queue with its head at slot 3 holds slots 3 to 14, 0 and 1, and its tail is
 slot 2. If the head is fed and a new write joins on the same edge, the write
 goes into slot 2, the head moves to slot 4 and the tail to slot 3.
 
@@ -272,10 +286,28 @@ register, so a slot never becomes valid without taking its write on the same
 edge. The slot's clock gate is enabled by two flops, the tail bit and the
 eviction register's valid bit, and not by the push decision.
 
-A bank writes one slot per cycle into its SRAM, taking the first valid slot at
-or after its round-robin pointer. The pointer then moves past that slot. The
-slot is loaded into the bank's write registers at edge d, and the SRAM writes
-the row at d+1.
+A bank writes one slot per cycle into its SRAM. It takes the first candidate
+slot at or after its round-robin pointer, wrapping from slot 7 to slot 0, and
+the pointer then moves past that slot. The candidates are the valid slots of
+the favoured buses' pairs, or every valid slot when none of those is valid.
+The slot is loaded into the bank's write registers at edge d, and the SRAM
+writes the row at d+1.
+
+The favoured buses are the same in every bank. Bus j is favoured in cycle n
+when, in cycle n-1, its overflow queue was not empty and no other queue held
+more entries (writes and holes both count). The favour is registered at edge
+n from the counts of cycle n-1, so the count compare stays off the feed
+decision. Buses whose queues tie are all favoured. No bus is favoured in the
+cycle after reset, nor in a cycle after one in which every queue was empty,
+so a bank without queued writes drains in plain round-robin. For example,
+with bus 0's queue at five writes and the others at three, a bank whose
+slots 0, 4 and 6 are valid and whose pointer is at slot 3 drains slot 0,
+and its pointer moves to slot 1.
+
+Without the favour, a bus whose pair competes with three busy pairs gets two
+drains in every eight, so a bus that keeps writing to one bank while the
+others hold writes there grows its queue by three writes in every four
+cycles. The favour shares the bank's drains among the longest queues.
 
 A bank read is not issued while any overflow queue holds a write for that
 bank. A tag can only miss once it has left the cache, and its eviction is fed
@@ -286,8 +318,13 @@ registers (drained at a+1), the write registers' previous content (drained at
 a, written on the same edge as the read), or the SRAM data. A tag has at most
 one pending write, so this order only matters after a free and reallocation.
 
-``iq_stall`` is registered high while any overflow queue holds at least
-STALL_LEVEL entries, and while the core is in reset.
+``iq_stall`` is registered at edge n+1 high when, in cycle n, any overflow
+queue holds STALL_LEVEL or more entries, or some bank's miss list (as it
+stands after edge n) is not empty while an overflow queue holds a write for
+that bank, so that its read is held (see Miss and replay). A hole does not
+hold a read. ``iq_stall`` is also high while the core is in reset. At
+STALL_LEVEL 1 the second term adds nothing, since a queue that holds a write
+already raises the stall.
 
 Sizes and margins
 =================
@@ -300,16 +337,82 @@ Stall contract and overflow depth
    load, until the stall has fallen). A bus carries at most one writeback per
    cycle, so each bus makes at most one backing write per cycle.
 
-   Take the worst case: every write for one bank b, spread evenly over the
-   four buses. The level that raises the stall is crossed at edge e, and
-   ``iq_stall`` is high from e+1. Writebacks on the bus in cycles e-2, e-1
-   and e are still on their way to the eviction registers, so each bus brings
-   3 + 8 = 11 more writes. They take at least eleven cycles, during which bank
-   b drains eleven slots, and the round-robin pointer gives each bus's pair at
-   least two of them. Each overflow queue therefore grows by at most
-   11 - 2 = 9 beyond its level at the crossing, which is at most STALL_LEVEL.
-   With STALL_LEVEL clamped to 1 or 2, a depth of 12 holds the worst case with
-   one entry to spare.
+   The depth is set by writes that all go to one bank b. Say the level is
+   crossed at edge e, so ``iq_stall`` is high from e+1 and cycle e is the
+   last whose writebacks are free. At edge e each queue holds at most
+   STALL_LEVEL entries and every slot of bank b may be valid. The
+   writebacks of cycles e-2, e-1 and e are still on their way to the
+   eviction registers (three per bus), and at most 32 follow. Bank b drains
+   one slot per cycle. If k buses carry the 32, each brings about 3 + 32/k
+   writes in as many cycles, and with the favour sharing the drains among
+   them each grows by about (k-1)/k of that. Two buses are the worst split:
+   19 writes each in 19 cycles with half of the 19 drains, so about 9.5
+   writes over the level. The estimate leaves out the cycles at the start
+   and end of the burst and the one-cycle lag of the favour, which the
+   search below counts. A single bus gains little, since it is soon the only favoured
+   bus and takes every drain, and three or four buses each bring fewer
+   writes. No drain order does much better with two buses, since 38 writes
+   against 19 drains leave 19 queued between them. Under plain round-robin
+   the bus that carries the 32 alone gets two drains in eight while the
+   other pairs hold writes, and its queue passes 20.
+
+   The exact figure comes from an exhaustive search over one bank's write
+   path (``make overflow-bound``). It follows the RTL edge by edge: the
+   writebacks two edges before the eviction registers, the feed of each bus
+   into the lower free slot of its pair with a slot drained on the same
+   edge counted as free, a head that stays and an eviction that joins the
+   tail when the pair is full, the drain pick with the registered favour,
+   the queue counts and the registered stall. While ``iq_stall`` is low
+   every bus may carry a writeback in every cycle. From the first cycle in
+   which it is high until it falls at most 32 arrive, on any buses and in
+   any cycles. The stall request is the level term, and the held-read term
+   may be raised or not in any cycle in which a queue holds a write, so a
+   stall that starts below STALL_LEVEL is covered. The search visits every
+   state reachable from reset, with unbounded queues, and keeps for each
+   state only the largest allowance left, which allows every choice of a
+   smaller one. It leaves out frees, which only take writes away (a hole
+   pops without waiting for a slot), and write-back mode, in which a
+   writeback makes at most the one backing write that it makes in
+   write-through.
+
+   .. list-table:: Largest queue, one bank, every split of the writebacks
+      :header-rows: 1
+
+      * - STALL_LEVEL
+        - round-robin drain
+        - favoured drain (as built)
+      * - 1
+        - 24
+        - 13
+      * - 2
+        - not run
+        - 14
+
+   ``OVERFLOW_DEPTH`` is therefore 14, the largest queue at STALL_LEVEL
+   2, and the search fails if a queue passes it. The two slots a ring
+   beyond a depth of 12 cost each bus 146 flops of tag and data, two clock
+   gates and two more bits in each of its valid, head and tail vectors, so
+   608 flops and eight clock gates for the four buses. The favour costs
+   four flops and the compare of the four counts, and each bank a second
+   pick over its slots. A favour taken from the
+   counts of the same cycle would give one write less at each level
+   (12 and 13), but it would put the compare of the counts in front of
+   the drain pick, the pair-free signals and the push decision, which are
+   among the longest paths of the block.
+
+   Writes to several banks are covered by an argument, not by the search.
+   Each bank drains on its own, so spreading the writes over banks adds
+   drains and no writes. A queue grows only on an edge on which its head
+   waits, that is, when its pair in the head's bank is still full after
+   that bank's drain. If the bus is favoured, the bank has then drained a
+   slot of another favoured bus, so a favoured bus waits only behind
+   favoured buses with valid slots in the same bank, as it does when every
+   write goes to one bank. Several banks add one case: the drain may go to
+   a favoured bus whose own head waits in another bank, so that neither
+   queue moves on that edge. Such a drain takes a write that the other bus
+   fed into the bank earlier, at most two of them before that bus feeds
+   the bank again, and each feed uses a write of the same allowance. We
+   have not shown that this case never adds to the largest queue.
 
    Without the overflow queues, a bank would need over 30 slots. The case of
    16 dependents of one slow load, all with bank-0 destinations and issued four
@@ -317,7 +420,8 @@ Stall contract and overflow depth
    Bank-interleaved tag allocation does not bound the writes to one bank,
    because execution completes out of order.
 
-   Each ring has a 13th slot, which adds no capacity. It keeps the slot
+   Each ring has one slot more than ``OVERFLOW_DEPTH``, which adds no
+   capacity. It keeps the slot
    clock-gate enables off the push decision. In run 11 (flow of commit
    23152c6), the stage report after global routing gave a setup WNS of
    -79.8 ps (TNS -1,798.6 ps) at SS on 40 endpoints, where the setup repair
@@ -333,9 +437,18 @@ Stall contract and overflow depth
    304 flops and four clock gates for the four buses. It also costs clock
    power, because the tail slot is clocked for every valid eviction,
    including one that is fed at once. In write-through at four writebacks
-   per cycle each bus therefore clocks one slot in every cycle, where the
-   ring of 12 slots clocked a slot only for a write that joined the queue.
-   This power has not been measured.
+   per cycle each bus therefore clocks one slot in every cycle, where a
+   ring without the spare slot clocked a slot only for a write that joined
+   the queue. This power has not been measured.
+
+Stall length
+   The stall is requested only while a queue is not empty. In every such
+   cycle some queue's head is fed or popped, or its pair is full and its
+   bank drains a slot. From the first cycle of the request, the queues take
+   at most the 56 entries they hold and 44 writes more (three cycles in
+   flight and the 32), so they pop at most 100 times, and the banks drain
+   at most their 64 slots and those 100 writes. A stall therefore lasts at
+   most 100 + 164 = 264 cycles, whatever the banks of the writes.
 
 Dead-write count stage
    The dead-write count gathers the cached frees and the drop counts of the
@@ -884,7 +997,8 @@ Units
    * - ``backing_bank`` (8)
      - write-buffer slots, drain, merge, fill register, one SRAM
    * - ``write_overflow``
-     - the four overflow queues and the per-bus feed
+     - the four overflow queues, the per-bus feed, the drain favour and the
+       stall request
    * - ``dead_write_filter``
      - freed-tag decode per bank and the dead-write count
    * - ``ahb_regs``, ``event_counters``
@@ -1230,6 +1344,11 @@ combinational in the cycle named; all others leave a register. Every unit has
      - 8
      - write_overflow
      - comb
+   * - ``read_waiting``
+     - out
+     - 8
+     - write_overflow
+     - register: the bank's miss list is not empty
    * - ``read_valid``, ``read_row``
      - out
      - 8, 48
@@ -1265,6 +1384,11 @@ combinational in the cycle named; all others leave a register. Every unit has
      - write_overflow
      - comb: bus j's pair has a free slot, counting the slot drained this
        cycle
+   * - ``favour``
+     - in
+     - 4
+     - write_overflow
+     - register: the favoured buses of the drain pick
    * - ``read_valid``, ``read_row``
      - in
      - 1, 6
@@ -1319,16 +1443,28 @@ combinational in the cycle named; all others leave a register. Every unit has
      - 32
      - backing_bank
      - comb; bit 4b+j
+   * - ``favour``
+     - out
+     - 4
+     - backing_bank
+     - register: bus j's queue was not empty and no queue was longer in
+       the cycle before
    * - ``bank_blocked``
      - out
      - 8
      - miss_replay
      - comb: an overflow queue holds a write for the bank
+   * - ``read_waiting``
+     - in
+     - 8
+     - miss_replay
+     - register
    * - ``stall_request``
      - out
      - 1
      - source_stage
-     - comb: an overflow queue holds STALL_LEVEL or more entries
+     - comb: an overflow queue holds STALL_LEVEL or more entries, or a
+       bank with a waiting read is blocked
    * - ``overflow_increment``
      - out
      - 3
