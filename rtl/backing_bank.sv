@@ -2,9 +2,10 @@
 //
 // Each bus owns two of the eight slots and feeds its writes into the lower
 // free one. One slot per cycle drains round-robin into the write registers,
-// which write the SRAM on the next edge. The read that the SRAM samples at a+1
-// is merged, newest first, with the slots, the write registers and the
-// previous write registers, and registered in the fill register at a+2.
+// from the favoured buses' pairs first, and the write registers write the
+// SRAM on the next edge. The read that the SRAM samples at a+1 is merged,
+// newest first, with the slots, the write registers and the previous write
+// registers, and registered in the fill register at a+2.
 
 module backing_bank #(
   // The feeds and frees arrive decoded for this bank, so the logic does not
@@ -21,6 +22,7 @@ module backing_bank #(
   input  logic [23:0]  feed_row,
   input  logic [255:0] feed_data,
   output logic [3:0]   pair_free,
+  input  logic [3:0]   favour,
 
   input  logic         read_valid,
   input  logic [5:0]   read_row,
@@ -39,32 +41,36 @@ module backing_bank #(
   logic [5:0]       slot_row  [SLOTS];
   logic [63:0]      slot_data [SLOTS];
 
-  // Round-robin drain pick
+  // Round-robin drain pick, favoured pairs first
+  // We pick among the favoured slots and among all slots side by side and
+  // select at the end, so the favour adds one select to the drain and
+  // pair-free paths.
+  function automatic logic [SLOTS-1:0] first_from(input logic [SLOTS-1:0] valid, input logic [SLOTS-1:0] from);
+    logic [SLOTS-1:0] upper;
+    logic upper_seen;
+    logic lower_seen;
+
+    upper = valid & from;
+    upper_seen = 1'b0;
+    lower_seen = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_from[slot] = |upper ? upper[slot] && !upper_seen : valid[slot] && !lower_seen;
+      upper_seen = upper_seen || upper[slot];
+      lower_seen = lower_seen || valid[slot];
+    end
+  endfunction
+
   logic [SLOTS-1:0] drain_from;
-  logic [SLOTS-1:0] upper_valid;
-  logic [SLOTS-1:0] upper_pick;
-  logic [SLOTS-1:0] lower_pick;
+  logic [SLOTS-1:0] favoured_valid;
   logic [SLOTS-1:0] drain;
   logic [SLOTS-1:0] drain_above;
   logic             drain_any;
 
-  assign upper_valid = slot_valid & drain_from;
-
-  always_comb begin
-    logic upper_seen;
-    logic lower_seen;
-
-    upper_seen = 1'b0;
-    lower_seen = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      upper_pick[slot] = upper_valid[slot] && !upper_seen;
-      lower_pick[slot] = slot_valid[slot] && !lower_seen;
-      upper_seen = upper_seen || upper_valid[slot];
-      lower_seen = lower_seen || slot_valid[slot];
-    end
+  for (genvar bus = 0; bus < 4; bus++) begin : g_favoured
+    assign favoured_valid[2*bus +: 2] = slot_valid[2*bus +: 2] & {2{favour[bus]}};
   end
 
-  assign drain     = |upper_valid ? upper_pick : lower_pick;
+  assign drain     = |favoured_valid ? first_from(favoured_valid, drain_from) : first_from(slot_valid, drain_from);
   assign drain_any = |slot_valid;
 
   always_comb begin

@@ -5,6 +5,8 @@
 // read unless an overflow queue holds a write for the bank, and the cycle's
 // new misses are appended in slot order while there is room. The reads of the
 // last three edges are kept per bank, so that a source hits on a read in flight.
+// A bank with a waiting list is reported, so that a blocked read raises the
+// stall.
 
 module miss_replay (
   input  logic        clk,
@@ -19,6 +21,7 @@ module miss_replay (
   input  logic [53:0] t1_tag,
 
   input  logic [7:0]  bank_blocked,
+  output logic [7:0]  read_waiting,
   output logic [7:0]  read_valid,
   output logic [47:0] read_row,
   output logic [3:0]  conflict_increment,
@@ -221,6 +224,7 @@ module miss_replay (
         entry_row[entry] <= next_row[entry];
 
     assign queue_conflict[bank] = entry_valid[1];
+    assign read_waiting[bank]   = entry_valid[0];
 
     for (genvar position = 0; position < 4; position++) begin : g_entry
       assign queue_valid[position][bank]       = entry_valid[position];

@@ -99,6 +99,7 @@ module register_cache #(
   logic [7:0]                 read_valid;
   logic [47:0]                read_row;
   logic [7:0]                 bank_blocked;
+  logic [7:0]                 read_waiting;
   logic [7:0]                 bank_fill_valid;
   logic [47:0]                bank_fill_row;
   logic [511:0]               bank_fill_data;
@@ -106,6 +107,7 @@ module register_cache #(
   logic [23:0]                feed_row;
   logic [255:0]               feed_data;
   logic [31:0]                pair_free;
+  logic [3:0]                 drain_favour;
   logic [31:0]                free_valid;
   logic [23:0]                free_row;
   logic [23:0]                bank_drop_count;
@@ -274,6 +276,7 @@ module register_cache #(
     .t1_miss            (t1_miss),
     .t1_tag             (t1_tag),
     .bank_blocked       (bank_blocked),
+    .read_waiting       (read_waiting),
     .read_valid         (read_valid),
     .read_row           (read_row),
     .conflict_increment (conflict_increment),
@@ -294,6 +297,7 @@ module register_cache #(
       .feed_row   (feed_row),
       .feed_data  (feed_data),
       .pair_free  (pair_free[4*bank +: 4]),
+      .favour     (drain_favour),
       .read_valid (read_valid[bank]),
       .read_row   (read_row[6*bank +: 6]),
       .fill_valid (bank_fill_valid[bank]),
@@ -320,7 +324,9 @@ module register_cache #(
     .feed_row           (feed_row),
     .feed_data          (feed_data),
     .pair_free          (pair_free),
+    .favour             (drain_favour),
     .bank_blocked       (bank_blocked),
+    .read_waiting       (read_waiting),
     .stall_request      (stall_request),
     .overflow_increment (overflow_increment),
     .drop_count         (overflow_drop_count),

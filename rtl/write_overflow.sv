@@ -5,7 +5,9 @@
 // overflow queue if the queue is not empty, else the eviction register. A
 // head that finds its pair full stays, and an eviction register that can't
 // feed joins the tail, so each bus keeps its writes in order. A free drops a
-// queued write in place, and the hole it leaves is popped like a write.
+// queued write in place, and the hole it leaves is popped like a write. The
+// longest queues are registered as the banks' drain favour, and the stall is
+// requested at the stall level or while a bank's waiting read is blocked.
 
 module write_overflow (
   input  logic         clk,
@@ -24,8 +26,10 @@ module write_overflow (
   output logic [23:0]  feed_row,
   output logic [255:0] feed_data,
   input  logic [31:0]  pair_free,
+  output logic [3:0]   favour,
 
   output logic [7:0]   bank_blocked,
+  input  logic [7:0]   read_waiting,
   output logic         stall_request,
   output logic [2:0]   overflow_increment,
   output logic [2:0]   drop_count,
@@ -42,10 +46,11 @@ module write_overflow (
 
   // Each ring has one slot more than the writes it may hold, so its tail
   // slot is always free and takes every eviction speculatively.
-  localparam int OVERFLOW_DEPTH = 12;
+  localparam int OVERFLOW_DEPTH = 14;
   localparam int OVERFLOW_SLOTS = OVERFLOW_DEPTH + 1;
 
   logic [3:0] bus_stall;
+  logic [3:0] bus_count      [4];
   logic [3:0] bus_lost;
   logic [3:0] bus_drop_lanes [4];
   logic [7:0] bus_blocked    [4];
@@ -219,6 +224,7 @@ module write_overflow (
     end
 
     assign bus_stall[bus] = count >= {2'b00, stall_level};
+    assign bus_count[bus] = count;
 
   end
 
@@ -232,12 +238,29 @@ module write_overflow (
     else
       lost <= bus_lost;
 
+  // Drain favour
+  logic [3:0] longest;
+
+  always_comb
+    for (int bus = 0; bus < 4; bus++) begin
+      longest[bus] = bus_count[bus] != 4'd0;
+      for (int other = 0; other < 4; other++)
+        if (bus_count[other] > bus_count[bus])
+          longest[bus] = 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      favour <= '0;
+    else
+      favour <= longest;
+
   // Totals over the buses
   logic [3:0] drop_lanes;
 
   assign drop_lanes         = bus_drop_lanes[0] | bus_drop_lanes[1] | bus_drop_lanes[2] | bus_drop_lanes[3];
   assign bank_blocked       = bus_blocked[0] | bus_blocked[1] | bus_blocked[2] | bus_blocked[3];
-  assign stall_request      = |bus_stall;
+  assign stall_request      = |bus_stall || |(bank_blocked & read_waiting);
   assign overflow_increment = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
   assign drop_count         = 3'(drop_lanes[0]) + 3'(drop_lanes[1]) + 3'(drop_lanes[2]) + 3'(drop_lanes[3]);
 

@@ -1,4 +1,4 @@
-// Unit test of backing_bank: feed, drain order, frees and the read merge
+// Unit test of backing_bank: feed, drain order with the favour, frees and the read merge
 `timescale 1ns/1ps
 
 module backing_bank_test;
@@ -9,6 +9,7 @@ module backing_bank_test;
   logic [23:0]  feed_row;
   logic [255:0] feed_data;
   logic [3:0]   pair_free;
+  logic [3:0]   favour;
   logic         read_valid;
   logic [5:0]   read_row;
   logic         fill_valid;
@@ -26,6 +27,7 @@ module backing_bank_test;
     .feed_row   (feed_row),
     .feed_data  (feed_data),
     .pair_free  (pair_free),
+    .favour     (favour),
     .read_valid (read_valid),
     .read_row   (read_row),
     .fill_valid (fill_valid),
@@ -73,6 +75,70 @@ module backing_bank_test;
   int          drops_checked = 0;
   int          merge_from_pending = 0;
   int          drained_frees = 0;
+
+  // Slot reference: positions, round-robin pointer and the drain pick
+  logic [7:0] slots_expected = '0;
+  logic [5:0] slot_row_expected [8];
+  int         pointer_expected = 0;
+  int         picks_checked = 0;
+  int         picks_favoured = 0;
+
+  function automatic logic [7:0] first_at(input logic [7:0] candidates, input int pointer);
+    first_at = '0;
+    for (int step = 0; step < 8; step++)
+      if (candidates[(pointer + step) % 8]) begin
+        first_at[(pointer + step) % 8] = 1'b1;
+        return first_at;
+      end
+  endfunction
+
+  always @(posedge clk)
+    if (reset) begin
+      slots_expected = '0;
+      pointer_expected = 0;
+    end else if (checking) begin
+      logic [7:0] favoured;
+      logic [7:0] drain_expected;
+      logic [7:0] slot_free;
+      logic [7:0] load;
+      logic [7:0] dropped;
+
+      if (dut.slot_valid !== slots_expected)
+        fail($sformatf("slots %b, expected %b", dut.slot_valid, slots_expected));
+      for (int bus = 0; bus < 4; bus++)
+        favoured[2*bus +: 2] = slots_expected[2*bus +: 2] & {2{favour[bus]}};
+      drain_expected = first_at(favoured != '0 ? favoured : slots_expected, pointer_expected);
+      if (dut.drain !== drain_expected)
+        fail($sformatf("drain %b from slots %b, favour %b, pointer %0d; expected %b",
+                       dut.drain, slots_expected, favour, pointer_expected, drain_expected));
+      if (slots_expected != '0) begin
+        picks_checked++;
+        if (favoured != '0 && drain_expected != first_at(slots_expected, pointer_expected))
+          picks_favoured++;
+        for (int slot = 0; slot < 8; slot++)
+          if (drain_expected[slot])
+            pointer_expected = (slot + 1) % 8;
+      end
+
+      slot_free = ~slots_expected | drain_expected;
+      load = '0;
+      for (int bus = 0; bus < 4; bus++)
+        if (feed_valid[bus]) begin
+          if (slot_free[2*bus])
+            load[2*bus] = 1'b1;
+          else if (slot_free[2*bus+1])
+            load[2*bus+1] = 1'b1;
+        end
+      dropped = '0;
+      for (int slot = 0; slot < 8; slot++)
+        for (int lane = 0; lane < 4; lane++)
+          if (free_valid[lane] && free_row[6*lane +: 6] == slot_row_expected[slot])
+            dropped[slot] = 1'b1;
+      slots_expected = load | slots_expected & ~drain_expected & ~dropped;
+      for (int slot = 0; slot < 8; slot++)
+        if (load[slot])
+          slot_row_expected[slot] = feed_row[6*(slot/2) +: 6];
+    end
 
   function automatic logic row_freed(input logic [3:0] lanes, input logic [23:0] rows, input logic [5:0] row);
     row_freed = 1'b0;
@@ -185,6 +251,7 @@ module backing_bank_test;
   int          pointer_order [$];
 
   task automatic idle_inputs();
+    favour     = '0;
     feed_valid = '0;
     feed_row   = '0;
     feed_data  = '0;
@@ -221,6 +288,13 @@ module backing_bank_test;
 
     read_valid = int'($urandom % 100) < read_percent;
     read_row   = 6'($urandom);
+
+    // Mostly one favoured bus or none, sometimes a tie
+    case ($urandom % 4)
+      0: favour = '0;
+      1: favour = 4'($urandom);
+      default: favour = 4'b0001 << ($urandom % 4);
+    endcase
 
     lanes = '0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -295,6 +369,38 @@ module backing_bank_test;
     end
     repeat (3) @(negedge clk);
 
+    // Favoured pairs first: with bus 2 favoured, its slots 4 and 5 drain
+    // ahead of the pointer's order, which then resumes at slot 6
+    reset_bank();
+    pointer_order.delete();
+    feed_valid = 4'b1111;
+    for (int bus = 0; bus < 4; bus++)
+      feed_row[6*bus +: 6] = 6'(24 + bus);
+    @(negedge clk);
+    for (int bus = 0; bus < 4; bus++)
+      feed_row[6*bus +: 6] = 6'(28 + bus);
+    @(negedge clk);
+    feed_valid = '0;
+    favour = 4'b0100;
+    for (int cycle = 0; cycle < 9; cycle++) begin
+      if (dut.write_valid)
+        pointer_order.push_back(int'(dut.write_row));
+      @(negedge clk);
+    end
+    if (pointer_order.size() != 8
+        || pointer_order[0] != 24 || pointer_order[1] != 26 || pointer_order[2] != 30
+        || pointer_order[3] != 27 || pointer_order[4] != 31 || pointer_order[5] != 28
+        || pointer_order[6] != 25 || pointer_order[7] != 29)
+    begin
+      string order;
+      order = "";
+      foreach (pointer_order[index])
+        order = {order, $sformatf(" %0d", pointer_order[index])};
+      fail({"favoured drain order", order});
+    end
+    favour = '0;
+    repeat (3) @(negedge clk);
+
     // Merge order: two writes of row 40 from buses 0 and 1 put the newer one
     // in a slot, then in the write registers, then in the previous write
     // registers, against the older one behind it.
@@ -339,11 +445,13 @@ module backing_bank_test;
     if (fills_checked < 1000 || drops_checked < 50 || merge_from_pending < 100 || drained_frees < 5)
       fail($sformatf("weak coverage: %0d fills, %0d from pending writes, %0d drop cycles, %0d frees on a drain",
                      fills_checked, merge_from_pending, drops_checked, drained_frees));
+    if (picks_checked < 1000 || picks_favoured < 200)
+      fail($sformatf("weak coverage: %0d drain picks, %0d changed by the favour", picks_checked, picks_favoured));
 
     if (errors != 0)
       $fatal(1, "backing_bank_test: %0d errors", errors);
-    $display("backing_bank_test: PASS (%0d fills, %0d from pending writes, %0d drop cycles, %0d frees on a drain)",
-             fills_checked, merge_from_pending, drops_checked, drained_frees);
+    $display("backing_bank_test: PASS (%0d fills, %0d from pending writes, %0d drop cycles, %0d frees on a drain; %0d drain picks, %0d changed by the favour)",
+             fills_checked, merge_from_pending, drops_checked, drained_frees, picks_checked, picks_favoured);
     $finish;
   end
 

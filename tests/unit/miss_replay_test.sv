@@ -14,6 +14,7 @@ module miss_replay_test;
   logic [5:0]  t1_miss;
   logic [53:0] t1_tag;
   logic [7:0]  bank_blocked;
+  logic [7:0]  read_waiting;
   logic [7:0]  read_valid;
   logic [47:0] read_row;
   logic [3:0]  conflict_increment;
@@ -32,6 +33,7 @@ module miss_replay_test;
     .t1_miss            (t1_miss),
     .t1_tag             (t1_tag),
     .bank_blocked       (bank_blocked),
+    .read_waiting       (read_waiting),
     .read_valid         (read_valid),
     .read_row           (read_row),
     .conflict_increment (conflict_increment),
@@ -111,6 +113,7 @@ module miss_replay_test;
   int free_skip_total;
   int removed_total;
   int blocked_total;
+  int waiting_total;
   int read_hits [3];
   int conflict_total;
   int order_phase;
@@ -125,6 +128,11 @@ module miss_replay_test;
     end
     if (conflict_increment !== conflicts[cycle])
       fail($sformatf("conflict increment %0d, expected %0d", conflict_increment, conflicts[cycle]));
+    for (int bank = 0; bank < 8; bank++) begin
+      if (read_waiting[bank] !== (queue[bank].size() != 0))
+        fail($sformatf("bank %0d read waiting %b with %0d listed", bank, read_waiting[bank], queue[bank].size()));
+      waiting_total += int'(read_waiting[bank] === 1'b1);
+    end
   endtask
 
   task automatic drive_inputs();
@@ -288,6 +296,7 @@ module miss_replay_test;
     free_skip_total = 0;
     removed_total = 0;
     blocked_total = 0;
+    waiting_total = 0;
     read_hits = '{0, 0, 0};
     conflict_total = 0;
     for (int at = 0; at < CYCLES; at++) begin
@@ -314,11 +323,11 @@ module miss_replay_test;
     end
 
     $display("read hits at j = 0, 1, 2: %0d %0d %0d", read_hits[0], read_hits[1], read_hits[2]);
-    $display("skipped as queued %0d, as repeated %0d, as freed %0d, full %0d, removed by a free %0d, blocked %0d, conflicts %0d",
-             queued_skip_total, repeat_skip_total, free_skip_total, full_total, removed_total, blocked_total, conflict_total);
+    $display("skipped as queued %0d, as repeated %0d, as freed %0d, full %0d, removed by a free %0d, blocked %0d, conflicts %0d, waiting %0d",
+             queued_skip_total, repeat_skip_total, free_skip_total, full_total, removed_total, blocked_total, conflict_total, waiting_total);
     if (read_hits[0] < 100 || read_hits[1] < 100 || read_hits[2] < 100 || queued_skip_total < 100 ||
         repeat_skip_total < 100 || free_skip_total < 50 || full_total < 100 || removed_total < 50 ||
-        blocked_total < 100 || conflict_total < 100)
+        blocked_total < 100 || conflict_total < 100 || waiting_total < 1000)
       fail("a case was not covered often enough");
 
     if (errors != 0)

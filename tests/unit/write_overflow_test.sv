@@ -1,4 +1,4 @@
-// Unit test of write_overflow against a queue reference, with bursts to full and every ring slot checked
+// Unit test of write_overflow against a queue reference, with bursts to full, every ring slot, the favour and the stall checked
 `timescale 1ns/1ps
 
 module write_overflow_test;
@@ -16,7 +16,9 @@ module write_overflow_test;
   logic [23:0]  feed_row;
   logic [255:0] feed_data;
   logic [31:0]  pair_free;
+  logic [3:0]   favour;
   logic [7:0]   bank_blocked;
+  logic [7:0]   read_waiting;
   logic         stall_request;
   logic [2:0]   overflow_increment;
   logic [2:0]   drop_count;
@@ -40,7 +42,9 @@ module write_overflow_test;
     .feed_row           (feed_row),
     .feed_data          (feed_data),
     .pair_free          (pair_free),
+    .favour             (favour),
     .bank_blocked       (bank_blocked),
+    .read_waiting       (read_waiting),
     .stall_request      (stall_request),
     .overflow_increment (overflow_increment),
     .drop_count         (drop_count),
@@ -52,7 +56,7 @@ module write_overflow_test;
 
   always #5 clk = !clk;
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 14;
   localparam int SLOTS = DEPTH + 1;
 
   int errors = 0;
@@ -79,6 +83,9 @@ module write_overflow_test;
   int full_swaps = 0;
   int tail_holes = 0;
   int spare_captures = 0;
+  int held_read_stalls = 0;
+  int favour_single = 0;
+  int favour_tied = 0;
 
   function automatic logic freed(input logic [8:0] tag);
     freed = 1'b0;
@@ -87,8 +94,10 @@ module write_overflow_test;
         freed = 1'b1;
   endfunction
 
-  // Lost writes reach overflow_increment one edge later
-  int lost_previous = 0;
+  // Lost writes reach overflow_increment one edge later, and the favour
+  // shows the counts of the cycle before
+  int         lost_previous = 0;
+  logic [3:0] favour_expected = '0;
 
   always @(posedge clk) begin
     logic [31:0]  expected_feed_valid;
@@ -106,6 +115,7 @@ module write_overflow_test;
     logic         push;
     logic         evict_live;
     logic [3:0]   bus_live;
+    logic         level_stall;
 
     if (reset) begin
       for (int bus = 0; bus < 4; bus++) begin
@@ -113,7 +123,22 @@ module write_overflow_test;
         queue_size[bus] = 0;
       end
       lost_previous = 0;
+      favour_expected = '0;
     end else if (checking) begin
+      // Favour registered at the previous edge
+      if (favour !== favour_expected)
+        fail($sformatf("favour %b, expected %b", favour, favour_expected));
+      if ($countones(favour) == 1)
+        favour_single++;
+      else if ($countones(favour) > 1)
+        favour_tied++;
+      for (int bus = 0; bus < 4; bus++) begin
+        favour_expected[bus] = queue_size[bus] != 0;
+        for (int other = 0; other < 4; other++)
+          if (queue_size[other] > queue_size[bus])
+            favour_expected[bus] = 1'b0;
+      end
+
       expected_feed_valid = '0;
       expected_feed_row   = '0;
       expected_feed_data  = '0;
@@ -203,6 +228,11 @@ module write_overflow_test;
                            feed_row[6*bus +: 6], feed_data[64*bus +: 64], expected_feed_row[6*bus +: 6], expected_feed_data[64*bus +: 64]));
       if (bank_blocked !== expected_blocked)
         fail($sformatf("bank_blocked %b, expected %b", bank_blocked, expected_blocked));
+      level_stall = expected_stall;
+      if ((expected_blocked & read_waiting) != '0)
+        expected_stall = 1'b1;
+      if (expected_stall && !level_stall)
+        held_read_stalls++;
       if (stall_request !== expected_stall)
         fail($sformatf("stall_request %b, expected %b", stall_request, expected_stall));
       if (overflow_increment !== 3'(lost_previous))
@@ -304,6 +334,7 @@ module write_overflow_test;
     insert_tag   = '0;
     insert_data  = '0;
     pair_free    = '1;
+    read_waiting = '0;
     fr1_valid    = '0;
     fr1_tag      = '0;
   endtask
@@ -353,6 +384,8 @@ module write_overflow_test;
 
     for (int bit_index = 0; bit_index < 32; bit_index++)
       pair_free[bit_index] = int'($urandom % 100) < pair_free_percent;
+    for (int bank = 0; bank < 8; bank++)
+      read_waiting[bank] = $urandom % 4 == 0;
 
     fr1_valid = '0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -511,10 +544,14 @@ module write_overflow_test;
     if (full_swaps < 4 * 2 * SLOTS || tail_holes < 4 * DEPTH || spare_captures < 1000)
       fail($sformatf("weak coverage: %0d full swaps, %0d tail-side holes, %0d spare captures",
                      full_swaps, tail_holes, spare_captures));
+    if (held_read_stalls < 100 || favour_single < 500 || favour_tied < 100)
+      fail($sformatf("weak coverage: %0d stalls for a held read alone, favour on one bus %0d and on several %0d cycles",
+                     held_read_stalls, favour_single, favour_tied));
     if (errors != 0)
       $fatal(1, "write_overflow_test: %0d errors", errors);
-    $display("write_overflow_test: PASS (%0d writes: %0d fed, %0d dropped, %0d lost; %0d stall cycles; %0d full swaps, %0d tail-side holes, %0d spare captures)",
-             writes_in, writes_fed, writes_dropped, writes_lost, stall_cycles, full_swaps, tail_holes, spare_captures);
+    $display("write_overflow_test: PASS (%0d writes: %0d fed, %0d dropped, %0d lost; %0d stall cycles, %0d for a held read alone; %0d full swaps, %0d tail-side holes, %0d spare captures; favour on one bus %0d, on several %0d cycles)",
+             writes_in, writes_fed, writes_dropped, writes_lost, stall_cycles, held_read_stalls, full_swaps, tail_holes, spare_captures,
+             favour_single, favour_tied);
     $finish;
   end
 
