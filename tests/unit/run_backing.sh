@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of backing_bank, write_overflow and dead_write_filter (Icarus)
+# Unit tests of backing_bank, write_overflow, the two together and dead_write_filter (Icarus)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,5 +24,6 @@ run_test() {
 status=0
 run_test backing_bank_test rtl/backing_bank.sv rtl/clock_gate.sv rtl/sram_64x64_1r1w.sv tb/model/fakeregfile_64x64.v || status=1
 run_test write_overflow_test rtl/write_overflow.sv rtl/clock_gate.sv || status=1
+run_test write_path_test rtl/write_overflow.sv rtl/backing_bank.sv rtl/clock_gate.sv rtl/sram_64x64_1r1w.sv tb/model/fakeregfile_64x64.v || status=1
 run_test dead_write_filter_test rtl/dead_write_filter.sv || status=1
 exit $status
