@@ -296,5 +296,17 @@ model:
 	@command -v rumur >/dev/null || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
 	model/run.sh
 
+# Largest overflow queue of one bank under the stall contract, at both stall
+# levels, against the RTL's OVERFLOW_DEPTH (outside CI, about four minutes)
+.PHONY: overflow-bound
+overflow-bound:
+	@mkdir -p build/model
+	g++ -O2 -std=c++17 -o build/model/overflow_bound model/overflow_bound.cpp
+	depth=$$(sed -n 's/^ *localparam int OVERFLOW_DEPTH = \([0-9]*\);.*/\1/p' rtl/write_overflow.sv); \
+	test -n "$$depth" || { echo "overflow-bound: no OVERFLOW_DEPTH in rtl/write_overflow.sv"; exit 1; }; \
+	timeout 600 build/model/overflow_bound --depth $$depth 1 & level1=$$!; \
+	timeout 600 build/model/overflow_bound --depth $$depth 2 & level2=$$!; \
+	status=0; wait $$level1 || status=1; wait $$level2 || status=1; exit $$status
+
 include views.mk
 include eco/eco.mk

@@ -385,7 +385,7 @@ Stall contract and overflow depth
         - 24
         - 13
       * - 2
-        - not run
+        - 25
         - 14
 
    ``OVERFLOW_DEPTH`` is therefore 14, the largest queue at STALL_LEVEL
