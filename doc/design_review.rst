@@ -710,3 +710,156 @@ latency table of the register description now states it (last row).
        counters, and FR1 differed from the bus only at reset. A copy of
        the model that counts the dead write at c+4 failed four DEAD_WRITE
        reads of ``counter_snapshot`` in ``+test=ahb +seed=4``.
+
+Favoured drain and held-read stall
+==================================
+
+Two faults at the ports, both within the contracts of the interface, led to
+this change. A bank drained its eight slots in plain round-robin, so a bus
+whose pair competed with three busy pairs got two drains in eight, and
+32 writebacks after a stall could grow one overflow queue past 20 writes.
+The depth of 12 had been derived for writebacks spread evenly over the
+buses. And at STALL_LEVEL 2, one write per cycle to a bank, kept just below
+the level, left an overflow queue holding a write for that bank on every
+edge, so the bank's read was never issued and a missed source was replayed
+for ever.
+
+Each bank now drains first the slots of the favoured buses, whose queue was
+the longest, and not empty, in the cycle before. ``write_overflow``
+registers the favour from the four counts, and every bank picks among the
+favoured slots and among all slots side by side and selects at the end.
+``OVERFLOW_DEPTH`` is 14 (rings of 15 slots), the largest queue that an
+exhaustive search of one bank's write path finds at STALL_LEVEL 2
+(``make overflow-bound``). ``iq_stall`` also rises after a cycle in which
+a bank's miss list is not empty while an overflow queue holds a write for
+that bank, using the lists' first valid bits, which ``miss_replay`` now
+reports as ``read_waiting``. *Register cache and bypass scoreboard:
+specification* gives the drain order and the stall (Backing writes), the
+bound on replays (Miss and replay) and the derivation (Sizes and margins,
+Stall contract and overflow depth, and Stall length).
+
+The cases below were worked through the RTL of commit f2674ad edge by edge.
+
+For example, take the burst of the first fault at STALL_LEVEL 1: four
+writes a cycle to bank 6 for six bus cycles, then one a cycle on bus 0
+alone. All four pairs fill and all four queues start to grow. While the
+queues tie, every bus is favoured and the bank drains in round-robin as
+before. Once bus 0 alone keeps writing, its queue grows by one on each
+edge on which its pair does not drain, and on the edge after it becomes
+the longest it is the only favoured bus. From then on bank 6 drains one of
+bus 0's slots in every cycle, bus 0's head is fed into it on the same
+edge, and its queue stops growing while the other three wait. When bus 0's
+queue falls to the level of the others they tie again and share the
+drains. The write-path unit test runs this burst and 107 others and loses
+no write. The write path of commit cd72df2 loses writes in 41 of them, and
+five in this one, as the fault showed at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32 writebacks after a stall, carried by one bus while the other
+       pairs hold writes for the same bank, overflow a queue of 12.
+     - serious
+     - Favoured drain and a depth of 14, derived for every split of the
+       writebacks at both stall levels.
+     - ``make overflow-bound`` (largest queue 13 at STALL_LEVEL 1 and 14
+       at 2, 71.5 and 90.3 million states); unit test ``write_path_test``
+       (108 bursts, largest queue 12, no write lost)
+   * - Two or more buses carry the burst and their queues tie, so the
+       favour names several buses.
+     - none
+     - None needed. Every tied bus is favoured, the bank takes the first
+       favoured valid slot at or after its pointer, and the pointer moves
+       past it, so the tied buses take the drains in turn.
+     - unit tests ``backing_bank_test`` (1,350 of 3,007 picks changed by a
+       random favour, ties included, and a directed order with bus 2
+       favoured) and ``write_overflow_test`` (the favour on several buses
+       in 3,365 cycles)
+   * - The favour lags the counts by one edge, so a bus that has just
+       become the longest is not favoured yet.
+     - minor
+     - None in the RTL. The lag keeps the compare of the counts off the
+       drain pick and the feed decision. It costs one write of depth at
+       each level (12 and 13 with a favour of the same cycle), which the
+       depth of 14 includes.
+     - ``make overflow-bound``, which models the registered favour
+   * - With every queue empty, or after reset, the favour changes the
+       drain order of normal traffic.
+     - none
+     - None needed. No bus is favoured unless its queue was not empty in
+       the cycle before, and reset clears the favour, so the banks drain in
+       plain round-robin.
+     - ``backing_bank_test`` (the directed round-robin order with no
+       favour); ``make xcheck XCHECK_NETLIST=``
+   * - Writes to several banks: a favoured bus's slots are drained in a
+       bank where its head does not wait, while another favoured bus's head
+       waits there, so neither queue moves on that edge.
+     - minor
+     - None in the RTL. The specification gives an argument why several
+       banks add drains and no writes, and states that the search covers
+       one bank and that this case is not shown never to add to the
+       largest queue.
+     - not covered; the search and ``write_path_test`` use one bank
+   * - A bank's read is held for ever at STALL_LEVEL 2 by one write per
+       cycle to the bank, kept below the level.
+     - serious
+     - ``iq_stall`` also rises while a bank's miss list is not empty and
+       an overflow queue holds a write for that bank. Replays keep their
+       schedule during the stall, at most 32 writebacks arrive, the queues
+       lose the bank's writes and the oldest entry is issued in the cycle
+       in which the bank is no longer blocked.
+     - ``write_overflow_test`` (the stall compared on every edge with
+       random ``read_waiting``, 212 cycles stalled for a held read alone);
+       ``miss_replay_test`` (``read_waiting`` against the model's lists)
+   * - The held-read stall falls and the writebacks still in flight block
+       the bank again before the whole list is read.
+     - minor
+     - None needed. In the cycle before the stall falls the bank is not
+       blocked, so its oldest entry is issued, and every later blocked
+       cycle requests the stall again. Two reads of a bank are never more
+       than one stall apart, and a queued miss is read within four of them.
+       The specification bounds a stall at 264 cycles and a queued source
+       at 355 replays, which is coarse.
+     - not covered by a test; the argument is in the specification (Miss
+       and replay)
+   * - The list entry that holds the stall is freed in the cycle of the
+       request, so the stall is raised for a list that is empty after the
+       free.
+     - none
+     - None needed. The stall takes the list as it stands after the edge,
+       a flop, so it may stay high one cycle longer than needed, which the
+       contract allows. The specification states it this way.
+     - ``write_overflow_test`` (the request from ``read_waiting`` as
+       given)
+   * - The held-read stall starts with every queue below STALL_LEVEL, so
+       the depth derived for a stall at the level does not cover it.
+     - none
+     - None needed. The search lets the held-read term raise the stall in
+       any cycle in which a queue holds a write, so these stalls are among
+       the states it visits.
+     - ``make overflow-bound``
+   * - A ring of 15 slots wraps wrongly, or the count of 4 bits passes 14.
+     - none
+     - None needed. The count still stops at ``OVERFLOW_DEPTH``, now 14,
+       and head and tail rotate one-hot over 15 slots.
+     - ``write_overflow_test`` (ring slots, head, tail and count after
+       every edge, full swaps twice round the ring)
+   * - The two added slots and the favour cost area and lengthen paths:
+       the head select, the blocked-bank search, the drop lanes and the free
+       compares grow by two slots, and the drain pick gains a select.
+     - minor
+     - None in the RTL. Each FR1 tag bit now drives 60 tag compares in
+       ``write_overflow`` instead of 52. The favour is a flop, so the drain
+       pick does not wait for the count compare.
+     - not measured in the flow; see the synthesis figures below
+   * - The reference model of the testbench holds 12 writes a queue, drains
+       in round-robin and has no held-read stall, so the bench disagrees
+       with the RTL.
+     - serious
+     - The model and the bench follow the specification of commit cd72df2.
+     - not done in this change; the bench run below
