@@ -345,13 +345,13 @@ Stall contract and overflow depth
    eviction registers (three per bus), and at most 32 follow. Bank b drains
    one slot per cycle. If k buses carry the 32, each brings about 3 + 32/k
    writes in as many cycles, and with the favour sharing the drains among
-   them each grows by about (k-1)/k of that. Two buses are the worst split:
-   19 writes each in 19 cycles with half of the 19 drains, so about 9.5
-   writes over the level. The estimate leaves out the cycles at the start
+   them each grows by about (k-1)/k of that. In this estimate two buses are
+   the worst split: 19 writes each in 19 cycles with half of the 19 drains,
+   so about 9.5 writes over the level. The estimate leaves out the cycles at the start
    and end of the burst and the one-cycle lag of the favour, which the
-   search below counts. A single bus gains little, since it is soon the only favoured
-   bus and takes every drain, and three or four buses each bring fewer
-   writes. No drain order does much better with two buses, since 38 writes
+   search below counts. A single bus gains little, since it is soon the
+   only favoured bus and takes every drain, and three or four buses each
+   bring fewer writes. No drain order does much better with two buses, since 38 writes
    against 19 drains leave 19 queued between them. Under plain round-robin
    the bus that carries the 32 alone gets two drains in eight while the
    other pairs hold writes, and its queue passes 20.
