@@ -754,6 +754,55 @@ drains. The write-path unit test runs this burst and 107 others and loses
 no write. The write path of commit cd72df2 loses writes in 41 of them, and
 five in this one, as the fault showed at the ports.
 
+Take next the input of the second fault at STALL_LEVEL 2: bus 1 writes to
+bank 0 in every cycle, so its queue holds one write for bank 0 on every
+edge, and a replayed source of a tag of bank 0 waits in the bank's list.
+In the first cycle in which the list is not empty, ``read_waiting[0]`` and
+``bank_blocked[0]`` are both high, the stall is requested and ``iq_stall``
+is high on the next edge. Replays go on every three cycles, and the
+execution side may send 32 more writebacks. Once it stops, bus 1's queue
+feeds its last bank-0 write, the bank is no longer blocked, and in that
+cycle the oldest list entry is registered as the read. The stall request
+falls in the same cycle and ``iq_stall`` on the next edge, and one of the
+next three replays takes the fill. With the input of the fault, one write
+a cycle, the operand therefore arrives within a few tens of cycles of the
+miss instead of never. This example was worked through the RTL by hand and
+has not been simulated at the top level, since the bench's model does not
+have the stall yet.
+
+With the RTL of commit f2674ad, which the later commits of the change
+leave as it is, the unit tests pass (``make unit``): ``backing_bank_test``
+(3,007 drain picks checked against a slot-level reference, 1,350 of them
+changed by the favour), ``write_overflow_test`` (14,695 writes, the favour
+and the stall checked on every edge, 212 cycles stalled for a held read
+alone), ``write_path_test`` (108 bursts, largest queue 12, no write lost)
+and ``miss_replay_test`` (``read_waiting`` against the lists). ``make
+overflow-bound`` passes in 3 min 26 s (largest queue 13 at STALL_LEVEL 1
+and 14 at 2), and fails on the round-robin drain with a depth of 12 (24
+and 25) and on the favoured drain with a depth of 13. ``make xcheck
+XCHECK_NETLIST=`` passes on the RTL (no unknown control output in 78
+``clk`` and 21 ``hclk`` cycles; netlist not run). The sign-off command's
+bench passes 8 of 16 items. The workload, resets and random runs 6 and 7
+pass with the figures of the frozen RTL (2,635 cycles, 4,203 dead writes)
+and have no stall episode. The directed, overflow, ahb and random runs 5
+and 8 to 11 fail on their first model mismatch, on ``iq_stall`` in seven
+of them and on a hit that the model answers as a miss in random run 10.
+The reference model still drains in round-robin, holds 12 writes a queue
+and has no held-read stall, so its queues, blocked banks and stall part
+from the RTL's as soon as a queue fills. That the hit of random run 10
+comes from the same cause, a read issued while the model's bank is still
+blocked, is inferred and was not traced.
+
+Synthesized alone with Yosys (``read_slang``, ``synth``, mapped to the
+RVT cells at TT with ``DFFHQx4`` flops, not the flow's settings),
+``write_overflow`` grows from 12,745 to 14,080 cells (2,286 to 2,608 um2,
+4,268 to 4,880 flops, 52 to 60 clock gates), each ``backing_bank`` from
+2,219 to 2,250 cells, and ``miss_replay`` from 7,471 to 7,484, about
+1,600 cells and 345 um2 in all. The change has not been through the flow,
+so its timing, its utilization in the frozen outline, its scan chains and
+its power are not yet measured. An independent review of the change is
+still to come.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 34 28
@@ -861,5 +910,6 @@ five in this one, as the fault showed at the ports.
        in round-robin and has no held-read stall, so the bench disagrees
        with the RTL.
      - serious
-     - The model and the bench follow the specification of commit cd72df2.
-     - not done in this change; the bench run below
+     - The model is to follow the specification of commit cd72df2, and the
+       bench is to gain a case for each fault.
+     - not done in this change; the bench run above
