@@ -750,9 +750,10 @@ the longest it is the only favoured bus. From then on bank 6 drains one of
 bus 0's slots in every cycle, bus 0's head is fed into it on the same
 edge, and its queue stops growing while the other three wait. When bus 0's
 queue falls to the level of the others they tie again and share the
-drains. The write-path unit test runs this burst and 107 others and loses
-no write. The write path of commit cd72df2 loses writes in 41 of them, and
-five in this one, as the fault showed at the ports.
+drains. The write-path unit test runs this burst and 107 others to one
+bank at STALL_LEVEL 1 and 2, and loses no write. The write path of commit
+cd72df2 loses writes in 41 of these 108, and five in this one, as the
+fault showed at the ports.
 
 Take next the input of the second fault at STALL_LEVEL 2: bus 1 writes to
 bank 0 in every cycle, so its queue holds one write for bank 0 on every
@@ -775,7 +776,8 @@ leave as it is, the unit tests pass (``make unit``): ``backing_bank_test``
 (3,007 drain picks checked against a slot-level reference, 1,350 of them
 changed by the favour), ``write_overflow_test`` (14,695 writes, the favour
 and the stall checked on every edge, 212 cycles stalled for a held read
-alone), ``write_path_test`` (108 bursts, largest queue 12, no write lost)
+alone), ``write_path_test`` (648 bursts, no write lost, largest queue 12
+with one bank and 9 with two)
 and ``miss_replay_test`` (``read_waiting`` against the lists). ``make
 overflow-bound`` passes in 3 min 26 s (largest queue 13 at STALL_LEVEL 1
 and 14 at 2), and fails on the round-robin drain with a depth of 12 (24
@@ -818,7 +820,7 @@ still to come.
        writebacks at both stall levels.
      - ``make overflow-bound`` (largest queue 13 at STALL_LEVEL 1 and 14
        at 2, 71.5 and 90.3 million states); unit test ``write_path_test``
-       (108 bursts, largest queue 12, no write lost)
+       (108 bursts to one bank, largest queue 12, no write lost)
    * - Two or more buses carry the burst and their queues tie, so the
        favour names several buses.
      - none
@@ -853,7 +855,11 @@ still to come.
        banks add drains and no writes, and states that the search covers
        one bank and that this case is not shown never to add to the
        largest queue.
-     - not covered; the search and ``write_path_test`` use one bank
+     - not covered by the search, which models one bank. Sampled by
+       ``write_path_test``: 540 bursts to two banks, alternating in
+       opposite phases or at random, lose no write, and their largest
+       queue is 9 at either level, against 12 for the same bursts to one
+       bank
    * - A bank's read is held for ever at STALL_LEVEL 2 by one write per
        cycle to the bank, kept below the level.
      - serious

@@ -412,7 +412,11 @@ Stall contract and overflow depth
    queue moves on that edge. Such a drain takes a write that the other bus
    fed into the bank earlier, at most two of them before that bus feeds
    the bank again, and each feed uses a write of the same allowance. We
-   have not shown that this case never adds to the largest queue.
+   have not shown that this case never adds to the largest queue. The
+   write-path unit test also runs bursts that alternate between two banks,
+   with the buses in opposite phases, and bursts to two banks at random,
+   and their largest queue stays below that of the same bursts to one
+   bank. That is a sample, not a bound.
 
    Without the overflow queues, a bank would need over 30 slots. The case of
    16 dependents of one slow load, all with bank-0 destinations and issued four

@@ -1,4 +1,4 @@
-// Unit test of write_overflow with the eight backing banks: bursts to one bank within the stall contract
+// Unit test of write_overflow with the eight backing banks: bursts to one bank and to two within the stall contract
 `timescale 1ns/1ps
 
 module write_path_test;
@@ -111,8 +111,8 @@ module write_path_test;
           largest = queue_count(bus);
     end
 
-  logic [63:0] written [64];
-  int          row_next;
+  logic [63:0] written  [2][64];
+  int          row_next [2];
 
   task automatic reset_path();
     insert_valid = '0;
@@ -122,15 +122,21 @@ module write_path_test;
     repeat (3) @(negedge clk);
     reset = 1'b0;
     stall_history = '{1'b0, 1'b0, 1'b0};
-    row_next = 0;
+    row_next = '{0, 0};
   endtask
 
-  // One burst to bank 6 in write-through: every bus writes in each of the
-  // first `all_cycles` bus cycles, then the buses in `buses` write in every
-  // cycle, freely while the stall is low and from the allowance of 32 once
-  // it is high, until the allowance is spent or the stall falls.
-  task automatic burst(input logic [1:0] level, input int all_cycles, input logic [3:0] buses, output int burst_largest, output int burst_lost);
+  // One burst in write-through: every bus writes in each of the first
+  // `all_cycles` bus cycles, then the buses in `buses` write in every cycle,
+  // freely while the stall is low and from the allowance of 32 once it is
+  // high, until the allowance is spent or the stall falls. With `spread` 0
+  // every write goes to bank 6. With 1 the buses alternate between banks 5
+  // and 6, odd buses in the opposite phase, so that heads wait in one bank
+  // while their own slots sit in the other. With 2 each write picks bank 5
+  // or 6 at random.
+  task automatic burst(input logic [1:0] level, input int all_cycles, input logic [3:0] buses, input int spread,
+                       output int burst_largest, output int burst_lost);
     int   allowance;
+    int   side;
     logic stalled;
     logic under_stall;
     logic done;
@@ -157,12 +163,13 @@ module write_path_test;
           if (write)
             allowance--;
         end
-        if (write && row_next < 64) begin
+        side = spread == 0 ? 1 : spread == 1 ? (cycle + bus) % 2 : int'($urandom % 2);
+        if (write && row_next[side] < 64) begin
           insert_valid[bus] = 1'b1;
-          insert_tag[9*bus +: 9] = {6'(row_next), 3'd6};
-          insert_data[64*bus +: 64] = {32'(cycle), 16'(bus), 16'(row_next)};
-          written[row_next] = insert_data[64*bus +: 64];
-          row_next++;
+          insert_tag[9*bus +: 9] = {6'(row_next[side]), 3'(5 + side)};
+          insert_data[64*bus +: 64] = {16'(cycle), 16'(side), 16'(bus), 16'(row_next[side])};
+          written[side][row_next[side]] = insert_data[64*bus +: 64];
+          row_next[side]++;
         end
       end
       @(negedge clk);
@@ -173,10 +180,14 @@ module write_path_test;
     insert_valid = '0;
     repeat (20) @(negedge clk);
 
-    for (int row = 0; row < row_next; row++)
-      if (g_bank[6].u_bank.u_sram.u_macro.mem[row] !== written[row])
-        fail($sformatf("level %0d, %0d cycles on all buses, buses %b: bank 6 row %0d holds %h, expected %h",
-                       level, all_cycles, buses, row, g_bank[6].u_bank.u_sram.u_macro.mem[row], written[row]));
+    for (int row = 0; row < row_next[0]; row++)
+      if (g_bank[5].u_bank.u_sram.u_macro.mem[row] !== written[0][row])
+        fail($sformatf("level %0d, %0d cycles on all buses, buses %b, spread %0d: bank 5 row %0d holds %h, expected %h",
+                       level, all_cycles, buses, spread, row, g_bank[5].u_bank.u_sram.u_macro.mem[row], written[0][row]));
+    for (int row = 0; row < row_next[1]; row++)
+      if (g_bank[6].u_bank.u_sram.u_macro.mem[row] !== written[1][row])
+        fail($sformatf("level %0d, %0d cycles on all buses, buses %b, spread %0d: bank 6 row %0d holds %h, expected %h",
+                       level, all_cycles, buses, spread, row, g_bank[6].u_bank.u_sram.u_macro.mem[row], written[1][row]));
     burst_largest = largest;
     burst_lost = lost;
   endtask
@@ -186,31 +197,38 @@ module write_path_test;
     int burst_largest;
     int burst_lost;
     int bursts;
+    int largest_spread [3];
 
     logic [3:0] bus_sets [6];
 
     bus_sets = '{4'b0001, 4'b0011, 4'b0111, 4'b1111, 4'b0101, 4'b1000};
     largest_at = '{0, 0, 0};
+    largest_spread = '{0, 0, 0};
     bursts = 0;
-    for (int level = 1; level <= 2; level++)
-      for (int all_cycles = 0; all_cycles <= 8; all_cycles++)
-        for (int index = 0; index < 6; index++) begin
-          logic [3:0] buses;
-          buses = bus_sets[index];
-          burst(2'(level), all_cycles, buses, burst_largest, burst_lost);
-          bursts++;
-          if (burst_lost != 0)
-            fail($sformatf("level %0d, %0d cycles on all buses, then buses %b: %0d writes lost", level, all_cycles, buses, burst_lost));
-          if (burst_largest > DEPTH)
-            fail($sformatf("level %0d: a queue of %0d", level, burst_largest));
-          if (burst_largest > largest_at[level])
-            largest_at[level] = burst_largest;
-        end
+    for (int spread = 0; spread <= 2; spread++)
+      for (int repetition = 0; repetition < (spread == 2 ? 4 : 1); repetition++)
+        for (int level = 1; level <= 2; level++)
+          for (int all_cycles = 0; all_cycles <= 8; all_cycles++)
+            for (int index = 0; index < 6; index++) begin
+              logic [3:0] buses;
+              buses = bus_sets[index];
+              burst(2'(level), all_cycles, buses, spread, burst_largest, burst_lost);
+              bursts++;
+              if (burst_lost != 0)
+                fail($sformatf("level %0d, %0d cycles on all buses, then buses %b, spread %0d: %0d writes lost",
+                               level, all_cycles, buses, spread, burst_lost));
+              if (burst_largest > DEPTH)
+                fail($sformatf("level %0d, spread %0d: a queue of %0d", level, spread, burst_largest));
+              if (spread == 0 && burst_largest > largest_at[level])
+                largest_at[level] = burst_largest;
+              if (spread != 0 && burst_largest > largest_spread[level])
+                largest_spread[level] = burst_largest;
+            end
 
     if (errors != 0)
       $fatal(1, "write_path_test: %0d errors", errors);
-    $display("write_path_test: PASS (%0d bursts to one bank, largest queue %0d at STALL_LEVEL 1 and %0d at 2, no write lost)",
-             bursts, largest_at[1], largest_at[2]);
+    $display("write_path_test: PASS (%0d bursts, no write lost; largest queue %0d at STALL_LEVEL 1 and %0d at 2 with one bank, %0d and %0d with two)",
+             bursts, largest_at[1], largest_at[2], largest_spread[1], largest_spread[2]);
     $finish;
   end
 
