@@ -299,15 +299,11 @@ more entries (writes and holes both count). The favour is registered at edge
 n from the counts of cycle n-1, so the count compare stays off the feed
 decision. Buses whose queues tie are all favoured. No bus is favoured in the
 cycle after reset, nor in a cycle after one in which every queue was empty,
-so a bank without queued writes drains in plain round-robin. For example,
-with bus 0's queue at five writes and the others at three, a bank whose
-slots 0, 4 and 6 are valid and whose pointer is at slot 3 drains slot 0,
-and its pointer moves to slot 1.
-
-Without the favour, a bus whose pair competes with three busy pairs gets two
-drains in every eight, so a bus that keeps writing to one bank while the
-others hold writes there grows its queue by three writes in every four
-cycles. The favour shares the bank's drains among the longest queues.
+so a bank without queued writes drains in plain round-robin. The favour
+shares the drains among the longest queues (see Sizes and margins). For
+example, with bus 0's queue at five writes in the cycle before and the
+others at three, a bank whose slots 0, 4 and 6 are valid and whose pointer
+is at slot 3 drains slot 0, and its pointer moves to slot 1.
 
 A bank read is not issued while any overflow queue holds a write for that
 bank. A tag can only miss once it has left the cache, and its eviction is fed
