@@ -52,7 +52,7 @@ Ports
      - 1
      - west
      - issue hold, registered: high after a cycle in which an overflow
-       queue holds STALL_LEVEL or more writes, or a queued missed read
+       queue holds STALL_LEVEL or more entries, or a queued missed read
        waits on an overflow-queue write for its bank, and high in reset
    * - ``rn_free_valid``
      - in
