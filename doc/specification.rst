@@ -249,7 +249,7 @@ Each bank has a write buffer of eight slots, two for each bus (slots 2j and
 one write: the head of its overflow queue if that queue is not empty, else its
 eviction register. The feed goes into the lower free slot of the bus's pair in
 its bank on the next edge. A slot that the bank drains on that same edge
-counts as free. If the pair has no free slot, a feed from the head stays, and
+counts as free, and one that a free drops on that edge does not. If the pair has no free slot, a feed from the head stays, and
 a feed from the eviction register joins the tail of the overflow queue. An
 eviction register always joins the tail when the overflow queue is not empty,
 so each bus keeps its writes in order. A write that finds its overflow queue
@@ -262,8 +262,8 @@ clears a matching entry in place and leaves a hole, which still counts toward
 the queue's occupancy (for the stall and for full) until it reaches the head,
 where it is popped in one cycle without a feed. A head whose tag matches FR1
 in its feed cycle is not fed: it is dropped, counted and popped. A full queue
-still takes a write on an edge on which its head leaves. A slot dropped by a
-free becomes a hole on the next edge, not on the edge of the free.
+still takes a write on an edge on which its head leaves. A free on the bus in
+cycle c turns a matching entry into a hole at edge c+2.
 
 The writes and holes of a queue take one slot each, in order from the head, so
 they fill as many slots as the count, and the tail is the slot after them.
@@ -288,9 +288,9 @@ eviction register's valid bit, and not by the push decision.
 
 A bank writes one slot per cycle into its SRAM. It takes the first candidate
 slot at or after its round-robin pointer, wrapping from slot 7 to slot 0, and
-the pointer then moves past that slot. The candidates are the valid slots of
-the favoured buses' pairs, or every valid slot when none of those is valid.
-The slot is loaded into the bank's write registers at edge d, and the SRAM
+the pointer then moves past that slot. The pointer is at slot 0 after reset.
+The candidates are the valid slots of the favoured buses' pairs, or every
+valid slot when none of those is valid. The slot is loaded into the bank's write registers at edge d, and the SRAM
 writes the row at d+1.
 
 The favoured buses are the same in every bank. Bus j is favoured in cycle n
