@@ -46,10 +46,10 @@
       "+test=random +seed=5",
       "+test=random +seed=6",
       "+test=random +seed=7",
-      "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=stall_split +seed=12",
+      "+test=blocked_read +seed=13",
+      "+test=power_up +seed=14 +hclk_start_ns=6 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=power_up +seed=15 +clk_start_ns=6 +hclk_start_ns=0.5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,9 +52,41 @@ the testbench.
      - Register map, wait states and ERROR responses (``registers``), reads
        right behind CONTROL writes (``register_sequences``), counters, sticky
        bits and snapshots, mode changes.
-   * - ``+test=random +seed=5`` to ``+seed=11``
-     - Six rounds of random traffic each, with mode changes and resets
+   * - ``+test=random +seed=5`` to ``+seed=7``
+     - Fourteen rounds of random traffic each, with mode changes and resets
        between rounds and the counters checked after every round.
+   * - ``+test=stall_split +seed=12``
+     - Four writebacks a cycle to one bank until ``iq_stall`` rises, then
+       exactly the 32 writebacks that the stall bound allows, split over the
+       buses in ten ways at STALL_LEVEL 1 and 2: all on one bus, one a cycle
+       on two buses, and on all four buses for one to eight cycles with one
+       bus taking the rest. OVERFLOW_COUNT and STATUS.OVERFLOW must read zero,
+       and every value is read back from its bank once the cache has dropped
+       it.
+   * - ``+test=blocked_read +seed=13``
+     - At STALL_LEVEL 2, one writeback a cycle to bank 0 on bus 1 keeps an
+       overflow queue holding a bank-0 write without raising ``iq_stall``
+       (the bench leaves a writeback out where a queue would reach two
+       writes), while a missed source of an older bank-0 value is replayed.
+       It must have its operand within six replays.
+   * - ``+test=power_up +seed=14 +hclk_start_ns=6 ...``
+     - Power-up from a random value in every flop, with ``clk`` from time
+       zero, the first ``hclk`` edge at 6 ns and both resets released at
+       18.5 ns, each at its minimum length. ``iq_stall`` must fall on the
+       edge after the synchronized reset ends and stay low while the queues
+       are empty, and the counters must count from reset with CONTROL's
+       reset value. Then 28 power cycles at the minimum lengths, with either
+       reset released first by up to 12 ns, at both phases of ``clk``
+       against ``hclk``.
+   * - ``+test=power_up +seed=15 +clk_start_ns=6 +hclk_start_ns=0.5 ...``
+     - The same with ``clk`` starting last, so that ``hresetn`` is released
+       11.5 ns before ``rst_n``.
+
+The two ``power_up`` runs also pass ``+verilator+rand+reset+2`` and
+``+verilator+seed+5`` to the simulator, which fill every flop, memory and
+uninitialised bench variable with random values at time zero and fix which
+start state that is. The reference model and the bench set their own state
+before use.
 
 Coverage and mutants
 ====================

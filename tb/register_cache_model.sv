@@ -303,6 +303,14 @@ module register_cache_model #(
         dying = 1'b1;
   endfunction
 
+  // Stall cause in the current state, which iq_stall takes on the next edge
+  function automatic logic stall_condition();
+    stall_condition = 1'b0;
+    for (int j = 0; j < 4; j++)
+      if (overflow_count[j] >= {2'b00, stall_level})
+        stall_condition = 1'b1;
+  endfunction
+
   function automatic logic [3:0] population(input logic [5:0] bits);
     population = 4'd0;
     for (int i = 0; i < 6; i++)
@@ -618,11 +626,7 @@ module register_cache_model #(
       if (fr1_valid[lane] && cached[fr1_tag[9*lane +: 9]])
         event_count[DEAD_WRITE] = event_count[DEAD_WRITE] + 4'd1;
 
-    // Stall request
-    stall_request = 1'b0;
-    for (int j = 0; j < 4; j++)
-      if (overflow_count[j] >= {2'b00, stall_level})
-        stall_request = 1'b1;
+    stall_request = stall_condition();
 
     // Victims for the edge after next; victim j is the j-th candidate
     excluded = '0;

@@ -30,6 +30,7 @@ module register_cache_tb;
   localparam int REPLAYS = 256;
   localparam int STALL_BOUND = 32;
   localparam int STALL_LIMIT = 400;
+  localparam int REPLAY_BOUND = 6;
 
   // Source outcomes
   localparam int WAITING = 0;
@@ -179,23 +180,59 @@ module register_cache_tb;
   real period_ns;
   real clk_high_ns;
   real clk_low_ns;
+  real clk_start_ns;
 
+  // The power_up runs may hold either clock low for a while at time zero
   initial begin
     period_ns = 1.142857;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_start_ns = 0.0;
+    void'($value$plusargs("clk_start_ns=%f", clk_start_ns));
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     clk = 1'b0;
+    #(clk_start_ns);
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
     end
   end
 
+  realtime hclk_first_ns;
+
   initial begin
+    hclk_first_ns = 2.3;
+    void'($value$plusargs("hclk_start_ns=%f", hclk_first_ns));
     hclk = 1'b0;
-    #0.3;
+    #(hclk_first_ns) hclk = 1'b1;
     forever #2.0 hclk = ~hclk;
+  end
+
+  // Reset pins moved at exact times (core fall, fabric fall, core release,
+  // fabric release) while power_hold keeps the drive edges off them
+  realtime power_at [4];
+  bit      power_due [4] = '{default: 1'b0};
+  bit      power_hold = 1'b0;
+
+  initial begin
+    realtime step;
+    forever begin
+      step = 1.0;
+      for (int i = 0; i < 4; i++)
+        if (power_due[i] && power_at[i] - $realtime < step)
+          step = power_at[i] - $realtime;
+      #(step > 0.001 ? step : 0.001);
+      for (int i = 0; i < 4; i++)
+        if (power_due[i] && power_at[i] <= $realtime + 0.0005) begin
+          power_due[i] = 1'b0;
+          case (i)
+            0: rst_n = 1'b0;
+            1: hresetn = 1'b0;
+            2: rst_n = 1'b1;
+            default: hresetn = 1'b1;
+          endcase
+        end
+    end
   end
 
   longint  cycle;
@@ -3446,6 +3483,396 @@ module register_cache_tb;
       case_passed("counter_snapshot", errors);
     endtask
 
+    // Whether iq_stall will be high in the next cycle, from the model's state
+    function automatic bit stall_ahead();
+      return model.core_reset || model.stall_condition();
+    endfunction
+
+    // stall_split: four writebacks a cycle to one bank until iq_stall rises,
+    // then exactly the 32 writebacks that the stall bound allows, on all four
+    // buses for the first spread cycles of the stall and then one a cycle on
+    // each bus of tail_buses. No backing write may be lost, and every value
+    // must come back from the bank once the cache has dropped it.
+    task automatic stall_split(int level, int bank, int spread, logic [3:0] tail_buses);
+      int errors = error_count;
+      string name = $sformatf("stall_split level %0d bank %0d spread %0d tail %b", level, bank, spread, tail_buses);
+      int written [$];
+      int tag;
+      int left = STALL_BOUND;
+      longint start;
+      longint rise = -1;
+      longint when;
+      logic [31:0] value;
+      set_mode(1'b1, 1'b0, level);
+      fresh_core();
+
+      // The bank's mapped tags are freed as well, since the longer bursts
+      // before a stall at STALL_LEVEL 2 need more than its 56 other tags
+      for (int row = 0; row < 8; row++)
+        plan_free(current + 1 + row / LANES, row % LANES, 9'(8 * row + bank));
+      wait_cycles(6);
+
+      start = current;
+      while (left > 0 && current < start + 200) begin
+        when = current + 1;
+        if (rise < 0 && stall_ahead())
+          rise = when;
+        for (int j = 0; j < BUSES && left > 0; j++) begin
+          if (rise >= 0 && when - rise >= spread && !tail_buses[j])
+            continue;
+          tag = produce(when, j, bank, 1'b1);
+          if (tag < 0) begin
+            fail($sformatf("%s: bench: no free tag in bank %0d", name, bank));
+            left = 0;
+          end
+          else begin
+            written.push_back(tag);
+            if (rise >= 0)
+              left--;
+          end
+        end
+        wait_cycles(1);
+      end
+      expect_true(rise >= 0 && left == 0, $sformatf("%s: the burst did not raise iq_stall", name));
+      wait_cycles(4);
+      wait_stall_low(STALL_LIMIT);
+      quiesce(8);
+
+      read_counter(OVERFLOW, value);
+      expect_true(value == 0, $sformatf("%s: OVERFLOW_COUNT reads %0d after %0d writes, %0d of them in the stall",
+                                        name, value, written.size(), STALL_BOUND));
+      ahb_read(STATUS_ADDRESS, value);
+      expect_true(value[0] == 1'b0, $sformatf("%s: STATUS reads 0x%h", name, value));
+      churn(60, bank);
+      read_back_batches(written);
+      check_counters(name);
+      case_passed(name, errors);
+    endtask
+
+    // Reads of live tags, six at a time, each batch once the one before has
+    // its operands, so that no slot has two replays waiting
+    task automatic read_back_batches(int tags [$]);
+      int probes [$];
+      int waited;
+      bit pending;
+      int slot = 0;
+      foreach (tags[i]) begin
+        if (tag_state[tags[i]] == TAG_LIVE) begin
+          probes.push_back(plan_source(current + 2, slot, 9'(tags[i]), 0, 1'b0, 1'b0));
+          slot++;
+        end
+        if (slot == SLOTS || (i == tags.size() - 1 && slot > 0)) begin
+          waited = 0;
+          do begin
+            wait_cycles(1);
+            waited++;
+            pending = 1'b0;
+            foreach (probes[k])
+              if (probe_result[probes[k]] == WAITING)
+                pending = 1'b1;
+          end while (pending && waited < 100);
+          expect_true(!pending, "bench: a read-back source got no operand in 100 cycles");
+          probes.delete();
+          slot = 0;
+        end
+      end
+    endtask
+
+    // Whether a bus-1 writeback to bank 0 in the coming cycle would bring an
+    // overflow queue to two writes before it is fed. Bank 0's slots, its
+    // drain pointer and the four queues are stepped from the model's state
+    // through the four edges that bring that write to its feed, with the
+    // writes already on their way, by the write-buffer rules of the current
+    // state of the design. All writes in flight are for bank 0.
+    function automatic bit queue_would_fill(bit with_write);
+      bit valid [8];
+      bit next [8];
+      bit arriving [4][BUSES];
+      int depth [BUSES];
+      int pointer = int'(model.drain_pointer[0]);
+      int drained;
+      int slot;
+      for (int s = 0; s < 8; s++)
+        valid[s] = model.slot_valid[s];
+      for (int j = 0; j < BUSES; j++) begin
+        depth[j] = int'(model.overflow_count[j]);
+        arriving[0][j] = model.evict_valid[j];
+        arriving[1][j] = model.wb1_valid[j];
+        arriving[2][j] = drive_wb_valid[j];
+        arriving[3][j] = with_write && j == 1;
+      end
+      for (int step = 0; step < 4; step++) begin
+        drained = -1;
+        for (int i = 0; i < 8 && drained < 0; i++)
+          if (valid[(pointer + i) % 8])
+            drained = (pointer + i) % 8;
+        if (drained >= 0)
+          pointer = (drained + 1) % 8;
+        next = valid;
+        if (drained >= 0)
+          next[drained] = 1'b0;
+        for (int j = 0; j < BUSES; j++) begin
+          slot = -1;
+          for (int pair = 1; pair >= 0; pair--)
+            if (!valid[2*j + pair] || 2*j + pair == drained)
+              slot = 2*j + pair;
+          if (depth[j] > 0) begin
+            if (slot >= 0) begin
+              next[slot] = 1'b1;
+              depth[j]--;
+            end
+            if (arriving[step][j])
+              depth[j]++;
+          end
+          else if (arriving[step][j]) begin
+            if (slot >= 0)
+              next[slot] = 1'b1;
+            else
+              depth[j]++;
+          end
+          if (depth[j] >= 2)
+            return 1'b1;
+        end
+        valid = next;
+      end
+      return 1'b0;
+    endfunction
+
+    // blocked_read: at STALL_LEVEL 2, a stream of one writeback a cycle to
+    // bank 0 on bus 1 that keeps an overflow queue holding a bank-0 write
+    // without raising iq_stall, while tag 320 of bank 0, written long
+    // before, misses and is replayed. Each value is freed once it has
+    // reached its bank. The source must get its operand within
+    // REPLAY_BOUND replays.
+    task automatic case_blocked_read();
+      int errors = error_count;
+      int written [$];
+      int tag;
+      int probe;
+      int lane;
+      bit stalled = 1'b0;
+      int left_out = 0;
+      longint start;
+      longint when;
+      set_mode(1'b1, 1'b0, 2);
+      fresh_core();
+
+      // Tag 320 written through, then dropped from the cache by other banks
+      take_tag(320, current + 3);
+      tag_hold[320] = 1'b1;
+      plan_writeback(current + 3, 2, 9'd320, unique_data(9'd320), 1'b0);
+      wait_cycles(8);
+      churn(60, 0);
+      quiesce(8);
+      expect_true(model.store_known[320] && model.store_data[320] === tag_value[320] && !model.cached[320],
+                  "blocked_read: tag 320 is not in its bank alone");
+
+      start = current + 1;
+      probe = plan_source(start + 9, 0, 9'd320, 2, 1'b0, 1'b0);
+      while (current < start + 400 && probe_result[probe] == WAITING) begin
+        when = current + 1;
+        if (iq_stall === 1'b1)
+          stalled = 1'b1;
+        if (when < start + 3) begin
+          for (int j = 0; j < BUSES; j++)
+            written.push_back(produce(when, j, 0, 1'b1));
+        end
+        else if (iq_stall !== 1'b1 && !queue_would_fill(1'b1))
+          written.push_back(produce(when, 1, 0, 1'b1));
+        else
+          left_out++;
+
+        // Values that have reached the bank are freed
+        lane = 0;
+        for (int i = 0; i < written.size() && lane < LANES; i++) begin
+          tag = written[i];
+          if (tag >= 0 && tag_state[tag] == TAG_LIVE && model.store_known[tag] && model.store_data[tag] === tag_value[tag]) begin
+            plan_free(when, lane, 9'(tag));
+            written.delete(i);
+            i--;
+            lane++;
+          end
+        end
+        wait_cycles(1);
+      end
+      expect_true(!stalled, "blocked_read: iq_stall rose in the stream");
+      expect_true(probe_result[probe] == DELIVERED && probe_hit_try[probe] <= REPLAY_BOUND,
+                  $sformatf("blocked_read: tag 320 %s after %0d replays over %0d cycles (%0d writes left out)",
+                            probe_result[probe] == DELIVERED ? "delivered" : "not delivered",
+                            probe_result[probe] == DELIVERED ? probe_hit_try[probe] : probe_tries[probe] - 1,
+                            current - start, left_out));
+      quiesce(8);
+      check_counters("blocked_read");
+      case_passed("blocked_read", errors);
+    endtask
+
+    // Time of clk edge n, from the last edge and the period as simulated
+    function automatic realtime clk_edge_at(longint n);
+      realtime period = edge_time[cycle % RING] - edge_time[(cycle - 1) % RING];
+      return edge_time[cycle % RING] + real'(n - cycle) * period;
+    endfunction
+
+    // Power cycle: hresetn sampled low by exactly four hclk edges and
+    // released fabric_phase after the last of them, and rst_n sampled low by
+    // exactly sixteen clk edges and released core_offset after hresetn. Both
+    // pins move at exact times, away from the bench's drive edges, and the
+    // bench keeps its books as for any core reset.
+    task automatic power_cycle(realtime fabric_phase, realtime core_offset, realtime clk_phase);
+      realtime fabric_release;
+      realtime core_release;
+      realtime hclk_edge;
+      realtime best;
+      realtime phase;
+      longint last_low;
+      longint edges_ahead;
+      longint n;
+
+      // Of the next eight hclk edges, the one whose next clk edge comes
+      // nearest to clk_phase after it
+      edges_ahead = longint'($ceil(($realtime + 40.0 - hclk_first_ns) / (2.0 * HCLK_HALF_NS)));
+      best = 100.0;
+      for (longint k = edges_ahead; k < edges_ahead + 8; k++) begin
+        n = cycle;
+        while (clk_edge_at(n) <= hclk_first_ns + real'(k) * 2.0 * HCLK_HALF_NS)
+          n++;
+        phase = clk_edge_at(n) - (hclk_first_ns + real'(k) * 2.0 * HCLK_HALF_NS);
+        if ((phase > clk_phase ? phase - clk_phase : clk_phase - phase) < best) begin
+          best = phase > clk_phase ? phase - clk_phase : clk_phase - phase;
+          hclk_edge = hclk_first_ns + real'(k) * 2.0 * HCLK_HALF_NS;
+        end
+      end
+      fabric_release = hclk_edge + fabric_phase;
+      core_release = fabric_release + core_offset;
+      for (longint n = cycle; n < cycle + 64; n++)
+        if (clk_edge_at(n) > core_release - 0.1 && clk_edge_at(n) < core_release + 0.1)
+          core_release = core_release + 0.2;
+      last_low = cycle;
+      while (clk_edge_at(last_low + 1) < core_release)
+        last_low++;
+      power_at[0] = clk_edge_at(last_low - 16) + 0.3;
+      power_at[1] = fabric_release - fabric_phase - 12.0 - 0.5;
+      power_at[2] = core_release;
+      power_at[3] = fabric_release;
+      if (power_at[0] < $realtime + 2.0 || power_at[1] < $realtime + 2.0)
+        fail("bench: power cycle planned too late");
+      power_hold = 1'b1;
+      for (int i = 0; i < 4; i++)
+        power_due[i] = 1'b1;
+
+      // Core side as core_reset keeps it
+      while (current < last_low - 16)
+        wait_cycles(1);
+      reset_fall_cycle = current;
+      reset_rise_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      reset_active = 1'b1;
+      fabric_reset_left = 1000;
+      traffic_off();
+      abandon_in_flight();
+      plans_clear();
+      rename_reset();
+      last_writeback_cycle = -1000;
+      last_stall_cycle = -1000;
+      control_value = CONTROL_RESET;
+      while (current < last_low)
+        wait_cycles(1);
+      reset_rise_cycle = current;
+      reset_active = 1'b0;
+      seen_hits = 0;
+      seen_misses = 0;
+      seen_late = 0;
+      counting = CONTROL_RESET[0];
+      exec_resume_cycle = current + 4;
+      while (power_due[2] || power_due[3])
+        wait_cycles(1);
+      next_rst_n = 1'b1;
+      fabric_reset_left = 0;
+      power_hold = 1'b0;
+    endtask
+
+    // After a power-up: sources alone, first in the first cycle in which
+    // iq_stall is low, with iq_stall held low throughout; then mixed traffic,
+    // and the counters against the answers the bench saw
+    task automatic after_power_up(string name);
+      int errors = error_count;
+      longint fall = reset_rise_cycle + 1 + reset_delay;
+      profile_default();
+      window_percent = 0;
+      reset_tag_percent = 100;
+      source_percent = 60;
+      random_sources = 1'b1;
+      while (current < fall + 40) begin
+        if (current >= fall)
+          expect_true(iq_stall === 1'b0, $sformatf("%s: iq_stall is high %0d edges after it fell, with every queue empty",
+                                                   name, current - fall));
+        wait_cycles(1);
+      end
+      profile_default();
+      traffic_on();
+      wait_cycles(120);
+      check_counters(name);
+      expect_true(first_source_probe >= 0 && probe_first[first_source_probe] == first_source_cycle + 1
+                  && probe_first[first_source_probe] == fall + 1,
+                  $sformatf("%s: no source in the first cycle after iq_stall fell", name));
+      case_passed(name, errors);
+    endtask
+
+    // power_up: both resets low from time zero, from the random start that
+    // the run's plusargs ask the simulator for, with the clocks starting as
+    // the plusargs say. Each reset is released at its minimum length, rst_n
+    // 18.5 ns after clk starts (between its 16th and 17th edges) and hresetn
+    // 0.5 ns after its 4th hclk edge, so with clk from time zero and hclk
+    // from 6 ns both rise at 18.5 ns. Then power cycles in other orders of release, from states that
+    // the bench sets up. Before each, CONTROL is written once or twice, so
+    // that the request toggle towards the core is set for one of the two. The
+    // value written differs from CONTROL's reset value only in STALL_LEVEL,
+    // which nothing shows while the queues are empty, because the core may
+    // take a value that CONTROL held ahead of its reload.
+    task automatic run_power_up();
+      realtime phases [7] = '{0.5, 3.5, 0.5, 0.5, 0.5, 0.5, 2.0};
+      realtime offsets [7] = '{0.0, 0.0, -1.0, 2.3, 4.0, -4.0, -12.0};
+      engine_on = 1'b1;
+      reset_fall_cycle = 0;
+      reset_rise_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      reset_active = 1'b1;
+      fabric_reset_left = 1000;
+      power_hold = 1'b1;
+      power_at[2] = clk_start_ns + 18.5;
+      power_at[3] = hclk_first_ns + 12.5;
+      power_due[2] = 1'b1;
+      power_due[3] = 1'b1;
+      arm_first_source = 1'b1;
+      wait_cycles(4);
+      compare_on = 1'b1;
+      while (power_due[2] || power_due[3])
+        wait_cycles(1);
+      reset_rise_cycle = 16;
+      reset_active = 1'b0;
+      next_rst_n = 1'b1;
+      fabric_reset_left = 0;
+      power_hold = 1'b0;
+      rename_reset();
+      plans_clear();
+      judging = 1'b1;
+      counting = 1'b1;
+      exec_resume_cycle = reset_rise_cycle + 4;
+      after_power_up($sformatf("power_up from a random start, clk from %0.1f ns, hclk from %0.1f ns", clk_start_ns, hclk_first_ns));
+
+      for (int order = 0; order < 7; order++)
+        for (int run = 0; run < 4; run++) begin
+          int sends = 1 + run % 2;
+          realtime clk_phase = run < 2 ? 0.86 : 0.29;
+          for (int i = 0; i < sends; i++) begin
+            write_control(32'h0000_0203, 0);
+            wait_cycles(20);
+          end
+          arm_first_source = 1'b1;
+          first_source_probe = -1;
+          power_cycle(phases[order], offsets[order], clk_phase);
+          after_power_up($sformatf("power_up clk %0.2f ns after hclk, hresetn %0.1f ns after an hclk edge, rst_n %0.1f ns after it, %0d sends before",
+                                   clk_phase, phases[order], offsets[order], sends));
+        end
+    endtask
+
     // Runs
     task automatic run_workload();
       int errors;
@@ -3580,6 +4007,25 @@ module register_cache_tb;
       case_counter_read_resets();
     endtask
 
+    task automatic run_stall_split();
+      start_up();
+      stall_split(1, 6, 0, 4'b0001);
+      stall_split(1, 6, 0, 4'b1000);
+      stall_split(1, 2, 2, 4'b0010);
+      stall_split(1, 5, 5, 4'b0100);
+      stall_split(1, 1, 0, 4'b0011);
+      stall_split(2, 6, 0, 4'b0001);
+      stall_split(2, 0, 1, 4'b0100);
+      stall_split(2, 3, 3, 4'b1000);
+      stall_split(2, 7, 0, 4'b0110);
+      stall_split(2, 4, 8, 4'b0000);
+    endtask
+
+    task automatic run_blocked_read();
+      start_up();
+      case_blocked_read();
+    endtask
+
     task automatic run_ahb();
       start_up();
       background_traffic = 1'b1;
@@ -3595,7 +4041,7 @@ module register_cache_tb;
       int errors = error_count;
       start_up();
       background_traffic = 1'b1;
-      for (int round = 0; round < 6; round++) begin
+      for (int round = 0; round < 14; round++) begin
         profile_default();
         source_percent = random_range(30, 100);
         window_percent = random_range(20, 80);
@@ -3771,6 +4217,9 @@ module register_cache_tb;
         "resets": run_resets();
         "ahb": run_ahb();
         "random": run_random();
+        "stall_split": run_stall_split();
+        "blocked_read": run_blocked_read();
+        "power_up": run_power_up();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -3786,7 +4235,8 @@ module register_cache_tb;
     if (engine_on)
       bench.engine_step();
     #0.05;
-    rst_n = next_rst_n;
+    if (!power_hold)
+      rst_n = next_rst_n;
     model_held = next_model_held;
     model_mode_apply = next_mode_apply;
     test_mode = next_test_mode;
@@ -3801,7 +4251,8 @@ module register_cache_tb;
 
   always @(negedge hclk) begin
     bench.bus_drive();
-    hresetn = next_hresetn;
+    if (!power_hold)
+      hresetn = next_hresetn;
     hsel = next_hsel;
     htrans = next_htrans;
     haddr = next_haddr;
