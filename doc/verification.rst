@@ -68,7 +68,8 @@ the testbench.
        overflow queue holding a bank-0 write without raising ``iq_stall``
        (the bench leaves a writeback out where a queue would reach two
        writes), while a missed source of an older bank-0 value is replayed.
-       It must have its operand within six replays.
+       It must have its operand within the 355 replays that the
+       specification gives as its bound (Miss and replay).
    * - ``+test=power_up +seed=14 +hclk_start_ns=6 ...``
      - Power-up from a random value in every flop, with ``clk`` from time
        zero, the first ``hclk`` edge at 6 ns and both resets released at

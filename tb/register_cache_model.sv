@@ -49,7 +49,7 @@ module register_cache_model #(
 );
 
   localparam int ENTRY_BITS = $clog2(CACHE_ENTRIES);
-  localparam int OVERFLOW_DEPTH = 12;
+  localparam int OVERFLOW_DEPTH = 14;
   localparam int MISS_DEPTH = 4;
   localparam int HIT = 0;
   localparam int MISS = 1;
@@ -176,6 +176,7 @@ module register_cache_model #(
   logic [5:0]  slot_row [0:63];
   logic [63:0] slot_data [0:63];
   logic [2:0]  drain_pointer [0:7];
+  logic [3:0]  favour;
   logic [7:0]  write_valid;
   logic [5:0]  write_row [0:7];
   logic [63:0] write_data [0:7];
@@ -222,6 +223,7 @@ module register_cache_model #(
     end
     for (int j = 0; j < 4; j++)
       overflow_count[j] = '0;
+    favour = '0;
   end
 
   // Event increments, counters and sticky bits
@@ -303,12 +305,19 @@ module register_cache_model #(
         dying = 1'b1;
   endfunction
 
-  // Stall cause in the current state, which iq_stall takes on the next edge
+  // Stall cause in the current state, which iq_stall takes on the next edge:
+  // a queue at STALL_LEVEL, or a waiting read held by a queued write (not a
+  // hole) for its bank
   function automatic logic stall_condition();
     stall_condition = 1'b0;
-    for (int j = 0; j < 4; j++)
+    for (int j = 0; j < 4; j++) begin
       if (overflow_count[j] >= {2'b00, stall_level})
         stall_condition = 1'b1;
+      for (int position = 0; position < OVERFLOW_DEPTH; position++)
+        if (position < int'(overflow_count[j]) && overflow_valid[OVERFLOW_DEPTH*j + position]
+            && miss_count[overflow_tag[OVERFLOW_DEPTH*j + position][2:0]] != 3'd0)
+          stall_condition = 1'b1;
+    end
   endfunction
 
   function automatic logic [3:0] population(input logic [5:0] bits);
@@ -467,17 +476,19 @@ module register_cache_model #(
         miss_tag[MISS_DEPTH*b + position] <= list[position];
     end
 
-    // Drain choice of each bank
+    // Drain choice of each bank: the slots of the favoured buses' pairs
+    // first, every valid slot when none of those is valid
     for (int b = 0; b < 8; b++) begin
       drain_found[b] = 1'b0;
       drain_slot[b] = 3'd0;
-      for (int i = 0; i < 8; i++) begin
-        slot_index = drain_pointer[b] + 3'(i);
-        if (!drain_found[b] && slot_valid[8*b + int'(slot_index)]) begin
-          drain_found[b] = 1'b1;
-          drain_slot[b] = slot_index;
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < 8; i++) begin
+          slot_index = drain_pointer[b] + 3'(i);
+          if (!drain_found[b] && slot_valid[8*b + int'(slot_index)] && (pass == 1 || favour[slot_index[2:1]])) begin
+            drain_found[b] = 1'b1;
+            drain_slot[b] = slot_index;
+          end
         end
-      end
     end
 
     // Feed of each bus into its pair. An eviction register freed on this
@@ -627,6 +638,14 @@ module register_cache_model #(
         event_count[DEAD_WRITE] = event_count[DEAD_WRITE] + 4'd1;
 
     stall_request = stall_condition();
+
+    // Favoured buses of the next cycle: a queue not empty and none longer
+    for (int j = 0; j < 4; j++) begin
+      favour[j] <= overflow_count[j] != 4'd0;
+      for (int k = 0; k < 4; k++)
+        if (overflow_count[k] > overflow_count[j])
+          favour[j] <= 1'b0;
+    end
 
     // Victims for the edge after next; victim j is the j-th candidate
     excluded = '0;
@@ -845,6 +864,7 @@ module register_cache_model #(
       evict_valid <= 4'd0;
       for (int j = 0; j < 4; j++)
         overflow_count[j] <= 4'd0;
+      favour <= 4'd0;
       slot_valid <= '0;
       write_valid <= 8'd0;
       prior_valid <= 8'd0;

@@ -30,7 +30,7 @@ module register_cache_tb;
   localparam int REPLAYS = 256;
   localparam int STALL_BOUND = 32;
   localparam int STALL_LIMIT = 400;
-  localparam int REPLAY_BOUND = 6;
+  localparam int REPLAY_BOUND = 355;
 
   // Source outcomes
   localparam int WAITING = 0;
@@ -2489,6 +2489,39 @@ module register_cache_tb;
       case_passed("mode_change_stall", errors);
     endtask
 
+    // Four writebacks a cycle through the stall, each bus alternating
+    // between banks 4 and 5, until a write is lost. The bank-5 writes wait
+    // behind bank-4 heads, so the queues fill without running out of tags,
+    // and each value is freed once it has reached its bank.
+    task automatic overflow_burst();
+      int written [$];
+      int tag;
+      int lane;
+      longint when;
+      beyond_contract = 1'b1;
+      for (int i = 0; i < 120 && !model.sticky[0]; i++) begin
+        when = current + 1;
+        for (int j = 0; j < BUSES; j++) begin
+          tag = produce(when, j, 4 + (i + j) % 2, 1'b1);
+          if (tag >= 0)
+            written.push_back(tag);
+        end
+        lane = 0;
+        for (int k = 0; k < written.size() && lane < LANES; k++) begin
+          tag = written[k];
+          if (tag_state[tag] == TAG_LIVE && model.store_known[tag] && model.store_data[tag] === tag_value[tag]) begin
+            plan_free(when, lane, 9'(tag));
+            written.delete(k);
+            k--;
+            lane++;
+          end
+        end
+        wait_cycles(1);
+      end
+      while (plans_pending())
+        wait_cycles(1);
+    endtask
+
     // beyond_contract: writebacks go on through the stall until an overflow
     // queue is full; the lost writes show in OVERFLOW and the sticky bit
     task automatic case_beyond_contract();
@@ -2496,7 +2529,8 @@ module register_cache_tb;
       logic [31:0] value;
       set_mode(1'b1, 1'b0, 1);
       fresh_core();
-      bank_pressure(80, 4, 4'b1111, 1'b1);
+      overflow_burst();
+      beyond_contract = 1'b0;
       quiesce(16);
       read_counter(OVERFLOW, value);
       expect_true(value != 0 && value == model_counter[32*OVERFLOW +: 32],
@@ -3582,11 +3616,13 @@ module register_cache_tb;
     // overflow queue to two writes before it is fed. Bank 0's slots, its
     // drain pointer and the four queues are stepped from the model's state
     // through the four edges that bring that write to its feed, with the
-    // writes already on their way, by the write-buffer rules of the current
-    // state of the design. All writes in flight are for bank 0.
-    function automatic bit queue_would_fill(bit with_write);
+    // writes already on their way, with the favoured drain or plain
+    // round-robin. All writes in flight are for bank 0.
+    function automatic bit queue_would_fill(bit with_write, bit with_favour);
       bit valid [8];
       bit next [8];
+      bit favoured [BUSES];
+      bit favoured_next [BUSES];
       bit arriving [4][BUSES];
       int depth [BUSES];
       int pointer = int'(model.drain_pointer[0]);
@@ -3596,13 +3632,23 @@ module register_cache_tb;
         valid[s] = model.slot_valid[s];
       for (int j = 0; j < BUSES; j++) begin
         depth[j] = int'(model.overflow_count[j]);
+        favoured[j] = with_favour && model.favour[j];
         arriving[0][j] = model.evict_valid[j];
         arriving[1][j] = model.wb1_valid[j];
         arriving[2][j] = drive_wb_valid[j];
         arriving[3][j] = with_write && j == 1;
       end
       for (int step = 0; step < 4; step++) begin
+        for (int j = 0; j < BUSES; j++) begin
+          favoured_next[j] = with_favour && depth[j] > 0;
+          for (int k = 0; k < BUSES; k++)
+            if (depth[k] > depth[j])
+              favoured_next[j] = 1'b0;
+        end
         drained = -1;
+        for (int i = 0; i < 8 && drained < 0; i++)
+          if (valid[(pointer + i) % 8] && favoured[(pointer + i) % 8 / 2])
+            drained = (pointer + i) % 8;
         for (int i = 0; i < 8 && drained < 0; i++)
           if (valid[(pointer + i) % 8])
             drained = (pointer + i) % 8;
@@ -3634,16 +3680,17 @@ module register_cache_tb;
             return 1'b1;
         end
         valid = next;
+        favoured = favoured_next;
       end
       return 1'b0;
     endfunction
 
     // blocked_read: at STALL_LEVEL 2, a stream of one writeback a cycle to
     // bank 0 on bus 1 that keeps an overflow queue holding a bank-0 write
-    // without raising iq_stall, while tag 320 of bank 0, written long
-    // before, misses and is replayed. Each value is freed once it has
-    // reached its bank. The source must get its operand within
-    // REPLAY_BOUND replays.
+    // below the level, while tag 320 of bank 0, written long before, misses
+    // and is replayed. Each value is freed once it has reached its bank. The
+    // source must get its operand within the specification's 355 replays,
+    // and the stream may pause only where iq_stall is high.
     task automatic case_blocked_read();
       int errors = error_count;
       int written [$];
@@ -3669,15 +3716,15 @@ module register_cache_tb;
 
       start = current + 1;
       probe = plan_source(start + 9, 0, 9'd320, 2, 1'b0, 1'b0);
-      while (current < start + 400 && probe_result[probe] == WAITING) begin
+      while (current < start + 3 * REPLAY_BOUND + 30 && probe_result[probe] == WAITING) begin
         when = current + 1;
-        if (iq_stall === 1'b1)
+        if (iq_stall === 1'b1 && current <= start + 12)
           stalled = 1'b1;
         if (when < start + 3) begin
           for (int j = 0; j < BUSES; j++)
             written.push_back(produce(when, j, 0, 1'b1));
         end
-        else if (iq_stall !== 1'b1 && !queue_would_fill(1'b1))
+        else if (iq_stall !== 1'b1 && !queue_would_fill(1'b1, 1'b1) && !queue_would_fill(1'b1, 1'b0))
           written.push_back(produce(when, 1, 0, 1'b1));
         else
           left_out++;
@@ -3695,12 +3742,12 @@ module register_cache_tb;
         end
         wait_cycles(1);
       end
-      expect_true(!stalled, "blocked_read: iq_stall rose in the stream");
+      $display("blocked_read: tag 320 %s after %0d replays over %0d cycles, %0d writes left out",
+               probe_result[probe] == DELIVERED ? "delivered" : "not delivered",
+               probe_result[probe] == DELIVERED ? probe_hit_try[probe] : probe_tries[probe] - 1, current - start, left_out);
+      expect_true(!stalled, "blocked_read: iq_stall rose before the miss was queued");
       expect_true(probe_result[probe] == DELIVERED && probe_hit_try[probe] <= REPLAY_BOUND,
-                  $sformatf("blocked_read: tag 320 %s after %0d replays over %0d cycles (%0d writes left out)",
-                            probe_result[probe] == DELIVERED ? "delivered" : "not delivered",
-                            probe_result[probe] == DELIVERED ? probe_hit_try[probe] : probe_tries[probe] - 1,
-                            current - start, left_out));
+                  $sformatf("blocked_read: tag 320 not delivered within %0d replays", REPLAY_BOUND));
       quiesce(8);
       check_counters("blocked_read");
       case_passed("blocked_read", errors);
