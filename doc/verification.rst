@@ -65,11 +65,12 @@ the testbench.
        it.
    * - ``+test=blocked_read +seed=13``
      - At STALL_LEVEL 2, one writeback a cycle to bank 0 on bus 1 keeps an
-       overflow queue holding a bank-0 write without raising ``iq_stall``
-       (the bench leaves a writeback out where a queue would reach two
-       writes), while a missed source of an older bank-0 value is replayed.
-       It must have its operand within the 355 replays that the
-       specification gives as its bound (Miss and replay).
+       overflow queue holding a bank-0 write below the level, while a missed
+       source of an older bank-0 value is replayed. The bench leaves a
+       writeback out where a queue would reach two writes and while
+       ``iq_stall`` is high. The source must have its operand within 355
+       replays, the bound of *Register cache and bypass scoreboard:
+       specification* (Miss and replay).
    * - ``+test=power_up +seed=14 +hclk_start_ns=6 ...``
      - Power-up from a random value in every flop, with ``clk`` from time
        zero, the first ``hclk`` edge at 6 ns and both resets released at
@@ -78,7 +79,9 @@ the testbench.
        are empty, and the counters must count from reset with CONTROL's
        reset value. Then 28 power cycles at the minimum lengths, with either
        reset released first by up to 12 ns, at both phases of ``clk``
-       against ``hclk``.
+       against ``hclk``. Before each, CONTROL is written once or twice with
+       STALL_LEVEL 2, which the core may take ahead of its reload and which
+       shows nothing while the queues are empty.
    * - ``+test=power_up +seed=15 +clk_start_ns=6 +hclk_start_ns=0.5 ...``
      - The same with ``clk`` starting last, so that ``hresetn`` is released
        11.5 ns before ``rst_n``.

@@ -2529,6 +2529,8 @@ module register_cache_tb;
       logic [31:0] value;
       set_mode(1'b1, 1'b0, 1);
       fresh_core();
+      // Cleared here and not at the end of overflow_burst, where Verilator
+      // let the clear act before the burst had run
       overflow_burst();
       beyond_contract = 1'b0;
       quiesce(16);
@@ -3836,9 +3838,9 @@ module register_cache_tb;
       power_hold = 1'b0;
     endtask
 
-    // After a power-up: sources alone, first in the first cycle in which
-    // iq_stall is low, with iq_stall held low throughout; then mixed traffic,
-    // and the counters against the answers the bench saw
+    // After a power-up: sources alone from the first cycle in which iq_stall
+    // is low, which must stay low; then mixed traffic, and the counters
+    // against the answers the bench saw
     task automatic after_power_up(string name);
       int errors = error_count;
       longint fall = reset_rise_cycle + 1 + reset_delay;
@@ -3868,12 +3870,13 @@ module register_cache_tb;
     // the plusargs say. Each reset is released at its minimum length, rst_n
     // 18.5 ns after clk starts (between its 16th and 17th edges) and hresetn
     // 0.5 ns after its 4th hclk edge, so with clk from time zero and hclk
-    // from 6 ns both rise at 18.5 ns. Then power cycles in other orders of release, from states that
-    // the bench sets up. Before each, CONTROL is written once or twice, so
-    // that the request toggle towards the core is set for one of the two. The
-    // value written differs from CONTROL's reset value only in STALL_LEVEL,
-    // which nothing shows while the queues are empty, because the core may
-    // take a value that CONTROL held ahead of its reload.
+    // from 6 ns both rise at 18.5 ns. Then power cycles in other orders of
+    // release, from states that the bench sets up. Before each, CONTROL is
+    // written once or twice, so that the request toggle towards the core is
+    // set for one of the two. The value written differs from CONTROL's reset
+    // value only in STALL_LEVEL, which nothing shows while the queues are
+    // empty, because the core may take a value that CONTROL held ahead of its
+    // reload.
     task automatic run_power_up();
       realtime phases [7] = '{0.5, 3.5, 0.5, 0.5, 0.5, 0.5, 2.0};
       realtime offsets [7] = '{0.0, 0.0, -1.0, 2.3, 4.0, -4.0, -12.0};
