@@ -489,6 +489,9 @@ module register_cache_tb;
   // Most reads on one edge within a case
   int case_peak;
 
+  // Longest overflow queue in the model since the bench last cleared it
+  int queue_peak;
+
   // Watchdog
   longint watchdog_cycles;
 
@@ -1339,6 +1342,9 @@ module register_cache_tb;
       end
       if (measuring && model_reads_issued > 4'(peak_reads))
         peak_reads = int'(model_reads_issued);
+      for (int j = 0; j < BUSES; j++)
+        if (int'(model.overflow_count[j]) > queue_peak)
+          queue_peak = int'(model.overflow_count[j]);
       compare_model(cycle);
       check_reset_outputs(cycle);
       judge_answers(cycle);
@@ -3549,6 +3555,7 @@ module register_cache_tb;
       wait_cycles(6);
 
       start = current;
+      queue_peak = 0;
       while (left > 0 && current < start + 200) begin
         when = current + 1;
         if (rise < 0 && stall_ahead())
@@ -3573,6 +3580,7 @@ module register_cache_tb;
       wait_cycles(4);
       wait_stall_low(STALL_LIMIT);
       quiesce(8);
+      $display("%s: %0d writes, iq_stall from cycle %0d, longest queue %0d", name, written.size(), rise - start, queue_peak);
 
       read_counter(OVERFLOW, value);
       expect_true(value == 0, $sformatf("%s: OVERFLOW_COUNT reads %0d after %0d writes, %0d of them in the stall",
@@ -4252,6 +4260,7 @@ module register_cache_tb;
       max_counter_waits = 0;
       window_count = 0;
       current = 0;
+      queue_peak = 0;
 
       test_name = "workload";
       void'($value$plusargs("test=%s", test_name));
