@@ -3709,6 +3709,7 @@ module register_cache_tb;
       int lane;
       bit stalled = 1'b0;
       int left_out = 0;
+      string outcome;
       longint start;
       longint when;
       set_mode(1'b1, 1'b0, 2);
@@ -3752,8 +3753,8 @@ module register_cache_tb;
         end
         wait_cycles(1);
       end
-      $display("blocked_read: tag 320 %s after %0d replays over %0d cycles, %0d writes left out",
-               probe_result[probe] == DELIVERED ? "delivered" : "not delivered",
+      outcome = probe_result[probe] == DELIVERED ? "delivered" : "not delivered";
+      $display("blocked_read: tag 320 %s after %0d replays over %0d cycles, %0d writes left out", outcome,
                probe_result[probe] == DELIVERED ? probe_hit_try[probe] : probe_tries[probe] - 1, current - start, left_out);
       expect_true(!stalled, "blocked_read: iq_stall rose before the miss was queued");
       expect_true(probe_result[probe] == DELIVERED && probe_hit_try[probe] <= REPLAY_BOUND,
