@@ -95,9 +95,9 @@ before use.
 Coverage and mutants
 ====================
 
-The sign-off command's coverage and mutants checks on commit c203a8b reached
-100% of lines (677) and of branches (174), and caught 28 of 30 drawn mutants
-and 20 of 20 in control logic. The one branch left out of
+The sign-off command's coverage and mutants checks on commit 981d942 reached
+100% of lines and of branches, and caught 28 of 30 drawn mutants and 20 of 20
+in control logic. The one branch left out of
 coverage is the saturation of the dead-write increment, which the sign-off
 configuration excludes with its reason.
 
