@@ -912,10 +912,11 @@ In the first cycle in which the list is not empty, ``read_waiting[0]`` and
 ``bank_blocked[0]`` are both high, the stall is requested and ``iq_stall``
 is high on the next edge. Replays go on every three cycles, and the
 execution side may send 32 more writebacks. Once it stops, bus 1's queue
-feeds its last bank-0 write, the bank is no longer blocked, and in that
-cycle the oldest list entry is registered as the read. The stall request
-falls in the same cycle and ``iq_stall`` on the next edge, and one of the
-next three replays takes the fill. With the input of the fault, one write
+feeds its last bank-0 write in some cycle f. The entry is still valid in
+that cycle, so the bank stays blocked until edge f+1. In cycle f+1 the
+oldest list entry is issued, and it is registered as the read at edge f+2.
+The stall request falls in cycle f+1 and ``iq_stall`` at edge f+2, and one
+of the next three replays takes the fill. With the input of the fault, one write
 a cycle, the operand therefore arrives within a few tens of cycles of the
 miss instead of never. This example was worked through the RTL by hand and
 has not been simulated at the top level, since the bench's model does not

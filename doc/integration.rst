@@ -150,7 +150,9 @@ Clocks and resets
      - the core clock, 875 MHz; it also clocks the eight SRAMs
    * - ``hclk``
      - the fabric clock, 250 MHz, with no phase relation to ``clk``. It may
-       stop while the bus is idle, but must run while ``rst_n`` is low.
+       stop while the bus is idle, but must run while ``rst_n`` is low and
+       for 8 ``hclk`` cycles after it rises, so that the fabric sees the
+       core leave reset and sends CONTROL again.
    * - ``rst_n``
      - low for at least 16 ``clk`` cycles; asynchronous, synchronized inside
    * - ``hresetn``
