@@ -64,13 +64,19 @@ the testbench.
        and every value is read back from its bank once the cache has dropped
        it.
    * - ``+test=blocked_read +seed=13``
-     - At STALL_LEVEL 2, one writeback a cycle to bank 0 on bus 1 keeps an
-       overflow queue holding a bank-0 write below the level, while a missed
-       source of an older bank-0 value is replayed. The bench leaves a
-       writeback out where a queue would reach two writes and while
-       ``iq_stall`` is high. The source must have its operand within 355
-       replays, the bound of *Register cache and bypass scoreboard:
-       specification* (Miss and replay).
+     - The held-read stall at STALL_LEVEL 2 in write-through. Bus 1 writes
+       one value a cycle to bank 0, and bus 0 two more at the start, which
+       take two of the bank's drains. Bus 1 is then left with both slots of
+       its pair valid and one write in its overflow queue, and that queue
+       stays at one write because bus 1 takes every drain of the bank. Once
+       it has held a bank-0 write for eight cycles, a source of tag 320, a
+       bank-0 value that is only in its bank, misses and is queued behind
+       it. The stream pauses while ``iq_stall`` is high. ``iq_stall`` must
+       stay low until the miss is queued and then rise, and the source must
+       have its operand after two or more replays and within 355, the bound
+       of *Register cache and bypass scoreboard: specification* (Miss and
+       replay). The run prints the replays and the cycles with ``iq_stall``
+       high.
    * - ``+test=power_up +seed=14 +hclk_start_ns=6 ...``
      - Power-up from a random value in every flop, with ``clk`` from time
        zero, the first ``hclk`` edge at 6 ns and both resets released at

@@ -3622,95 +3622,39 @@ module register_cache_tb;
       end
     endtask
 
-    // Whether a bus-1 writeback to bank 0 in the coming cycle would bring an
-    // overflow queue to two writes before it is fed. Bank 0's slots, its
-    // drain pointer and the four queues are stepped from the model's state
-    // through the four edges that bring that write to its feed, with the
-    // writes already on their way, with the favoured drain or plain
-    // round-robin. All writes in flight are for bank 0.
-    function automatic bit queue_would_fill(bit with_write, bit with_favour);
-      bit valid [8];
-      bit next [8];
-      bit favoured [BUSES];
-      bit favoured_next [BUSES];
-      bit arriving [4][BUSES];
-      int depth [BUSES];
-      int pointer = int'(model.drain_pointer[0]);
-      int drained;
-      int slot;
-      for (int s = 0; s < 8; s++)
-        valid[s] = model.slot_valid[s];
-      for (int j = 0; j < BUSES; j++) begin
-        depth[j] = int'(model.overflow_count[j]);
-        favoured[j] = with_favour && model.favour[j];
-        arriving[0][j] = model.evict_valid[j];
-        arriving[1][j] = model.wb1_valid[j];
-        arriving[2][j] = drive_wb_valid[j];
-        arriving[3][j] = with_write && j == 1;
-      end
-      for (int step = 0; step < 4; step++) begin
-        for (int j = 0; j < BUSES; j++) begin
-          favoured_next[j] = with_favour && depth[j] > 0;
-          for (int k = 0; k < BUSES; k++)
-            if (depth[k] > depth[j])
-              favoured_next[j] = 1'b0;
-        end
-        drained = -1;
-        for (int i = 0; i < 8 && drained < 0; i++)
-          if (valid[(pointer + i) % 8] && favoured[(pointer + i) % 8 / 2])
-            drained = (pointer + i) % 8;
-        for (int i = 0; i < 8 && drained < 0; i++)
-          if (valid[(pointer + i) % 8])
-            drained = (pointer + i) % 8;
-        if (drained >= 0)
-          pointer = (drained + 1) % 8;
-        next = valid;
-        if (drained >= 0)
-          next[drained] = 1'b0;
-        for (int j = 0; j < BUSES; j++) begin
-          slot = -1;
-          for (int pair = 1; pair >= 0; pair--)
-            if (!valid[2*j + pair] || 2*j + pair == drained)
-              slot = 2*j + pair;
-          if (depth[j] > 0) begin
-            if (slot >= 0) begin
-              next[slot] = 1'b1;
-              depth[j]--;
-            end
-            if (arriving[step][j])
-              depth[j]++;
-          end
-          else if (arriving[step][j]) begin
-            if (slot >= 0)
-              next[slot] = 1'b1;
-            else
-              depth[j]++;
-          end
-          if (depth[j] >= 2)
-            return 1'b1;
-        end
-        valid = next;
-        favoured = favoured_next;
-      end
+    // Whether bus 1's overflow queue holds a write for bank 0, in the model
+    function automatic bit bank_zero_queued();
+      for (int position = 0; position < int'(model.overflow_count[1]); position++)
+        if (model.overflow_valid[model.OVERFLOW_DEPTH + position] && model.overflow_tag[model.OVERFLOW_DEPTH + position][2:0] == 3'd0)
+          return 1'b1;
       return 1'b0;
     endfunction
 
-    // blocked_read: at STALL_LEVEL 2, a stream of one writeback a cycle to
-    // bank 0 on bus 1 that keeps an overflow queue holding a bank-0 write
-    // below the level, while tag 320 of bank 0, written long before, misses
-    // and is replayed. Each value is freed once it has reached its bank. The
-    // source must get its operand within the specification's 355 replays,
-    // and the stream may pause only where iq_stall is high.
+    // blocked_read: at STALL_LEVEL 2, writes through on bus 1 to bank 0, one a
+    // cycle, with two more on bus 0 at the start. The bus-0 writes take two of
+    // the bank's drains, which leaves bus 1 with both slots of its pair and
+    // one write in its overflow queue. From then on bus 1 alone is drained and
+    // its queue stays at one write, below the level. Tag 320 of bank 0, in its
+    // bank only, then misses and is queued behind that write. Its read is
+    // held, so iq_stall must rise, the stream pauses while it is high, the
+    // queue empties, and the read goes out. Each value is freed once it has
+    // reached its bank.
     task automatic case_blocked_read();
       int errors = error_count;
       int written [$];
       int tag;
-      int probe;
       int lane;
-      bit stalled = 1'b0;
-      int left_out = 0;
+      int probe = -1;
+      int steady = 0;
+      int stall_length = 0;
+      int paused = 0;
+      int replays;
+      bit early_stall = 1'b0;
+      bit held = 1'b0;
+      bit delivered;
       string outcome;
       longint start;
+      longint queued = -1;
       longint when;
       set_mode(1'b1, 1'b0, 2);
       fresh_core();
@@ -3726,19 +3670,39 @@ module register_cache_tb;
                   "blocked_read: tag 320 is not in its bank alone");
 
       start = current + 1;
-      probe = plan_source(start + 9, 0, 9'd320, 2, 1'b0, 1'b0);
-      while (current < start + 3 * REPLAY_BOUND + 30 && probe_result[probe] == WAITING) begin
+      while (current < start + 3 * REPLAY_BOUND + 60 && (probe < 0 || probe_result[probe] == WAITING)) begin
         when = current + 1;
-        if (iq_stall === 1'b1 && current <= start + 12)
-          stalled = 1'b1;
-        if (when < start + 3) begin
-          for (int j = 0; j < BUSES; j++)
-            written.push_back(produce(when, j, 0, 1'b1));
+
+        // The source goes once bus 1's queue has held one write for eight cycles
+        if (probe < 0) begin
+          if (model.overflow_count[0] == 0 && model.overflow_count[1] == 1 && model.overflow_count[2] == 0
+              && model.overflow_count[3] == 0 && bank_zero_queued())
+            steady++;
+          else
+            steady = 0;
+          if (steady == 8)
+            probe = plan_source(when, 0, 9'd320, 2, 1'b0, 1'b0);
         end
-        else if (iq_stall !== 1'b1 && !queue_would_fill(1'b1, 1'b1) && !queue_would_fill(1'b1, 1'b0))
+        else if (queued < 0 && probe_first[probe] >= 0)
+          queued = probe_first[probe] + 2;
+
+        // iq_stall is registered from the state of the cycle before
+        if (iq_stall === 1'b1) begin
+          if (queued < 0 || current <= queued)
+            early_stall = 1'b1;
+          else
+            stall_length++;
+        end
+        if (current == queued)
+          held = model.miss_count[0] != 3'd0 && bank_zero_queued();
+
+        // Stream, paused while iq_stall is high
+        if (when < start + 2)
+          written.push_back(produce(when, 0, 0, 1'b1));
+        if (iq_stall !== 1'b1)
           written.push_back(produce(when, 1, 0, 1'b1));
-        else
-          left_out++;
+        else if (probe >= 0)
+          paused++;
 
         // Values that have reached the bank are freed
         lane = 0;
@@ -3753,12 +3717,19 @@ module register_cache_tb;
         end
         wait_cycles(1);
       end
-      outcome = probe_result[probe] == DELIVERED ? "delivered" : "not delivered";
-      $display("blocked_read: tag 320 %s after %0d replays over %0d cycles, %0d writes left out", outcome,
-               probe_result[probe] == DELIVERED ? probe_hit_try[probe] : probe_tries[probe] - 1, current - start, left_out);
-      expect_true(!stalled, "blocked_read: iq_stall rose before the miss was queued");
-      expect_true(probe_result[probe] == DELIVERED && probe_hit_try[probe] <= REPLAY_BOUND,
+
+      delivered = probe >= 0 && probe_result[probe] == DELIVERED;
+      replays = probe < 0 ? 0 : delivered ? probe_hit_try[probe] : probe_tries[probe] - 1;
+      outcome = delivered ? "delivered" : "not delivered";
+      $display("blocked_read: tag 320 %s after %0d replays, %0d cycles after its miss was queued, iq_stall high for %0d cycles, %0d writes held back",
+               outcome, replays, current - queued, stall_length, paused);
+      expect_true(probe >= 0, "blocked_read: bus 1's overflow queue never settled at one bank-0 write");
+      expect_true(!early_stall, "blocked_read: iq_stall rose before the miss was queued");
+      expect_true(held, "blocked_read: no bank-0 write in bus 1's overflow queue when the miss was queued");
+      expect_true(stall_length > 0, "blocked_read: iq_stall stayed low while the queued read was held");
+      expect_true(delivered && replays <= REPLAY_BOUND,
                   $sformatf("blocked_read: tag 320 not delivered within %0d replays", REPLAY_BOUND));
+      expect_true(!delivered || replays > 1, "blocked_read: tag 320 delivered on its first replay, so its read was not held");
       quiesce(8);
       check_counters("blocked_read");
       case_passed("blocked_read", errors);
