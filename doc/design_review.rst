@@ -773,9 +773,28 @@ the change, every failure with ``hclk`` starting 4.9 ns or more after
 ``clk``. ``make xcheck XCHECK_NETLIST=`` passes on the RTL (78 ``clk`` and 21
 ``hclk`` cycles, netlist not run), and the sign-off command's bench passes 16
 of 16 items with the figures of the frozen RTL (2,635 cycles, 4,203 dead
-writes). The change has not been synthesized or taken through the flow, so
-the crossing check on a netlist, timing, size and the scan chains are not
-yet measured. It has not had an independent review.
+writes). Merged with the write-path change below (commit 981d942), the
+top-level bench's two ``power_up`` runs pass, and the change was synthesized
+and placed in run 20. The crossing check on a netlist and the timing after
+routing are not yet measured.
+
+An independent review worked the cases of this section through the RTL,
+with either clock first, either reset released first, a write in flight
+across each reset and a core reset and a fabric reset alone, and found the
+RTL in agreement with the specification and the register description. Its
+one fault lies in the integration notes, which let ``hclk`` stop as soon
+as ``rst_n`` rises. In an Icarus bench of ``ahb_regs``, ``event_counters``
+and ``reset_sync`` that stops ``hclk`` as the core leaves its reset, the
+fabric keeps seeing the core in reset, the core works with the reset value
+of CONTROL while CONTROL reads the written value, and the first counter
+read after ``hclk`` restarts completes with zero. The integration notes now
+ask for 8 ``hclk`` cycles after ``rst_n`` rises (row below). The review
+also found that an ``hclk`` slower than 250 MHz narrows the margins: below
+about 165 MHz a send made just before the fabric sees a core reset lands
+after that reset (still with a value of CONTROL), the power-up rule holds
+only while the ``hclk`` period is about 8 ns or less, and below about
+60 MHz the fabric can miss a core reset of the minimum length. The
+interface gives 250 MHz, so these are outside it.
 
 .. list-table::
    :header-rows: 1
@@ -860,6 +879,12 @@ yet measured. It has not had an independent review.
      - ``ahb_regs_power_up_tb +spread=16``: 17 of 3000 trials failed, each
        with ``hclk`` starting 12.9 ns or more after ``clk``; none with
        ``clk`` starting last
+   * - ``hclk`` stops as ``rst_n`` rises, while the bus is idle.
+     - minor
+     - The integration notes ask for ``hclk`` to run for 8 cycles after
+       ``rst_n`` rises. Until it has, the fabric sees the core in reset,
+       does not send CONTROL again and answers a counter read with zero.
+     - the review's Icarus bench, which is not kept in the repository
 
 Favoured drain and held-read stall
 ==================================
@@ -951,10 +976,40 @@ RVT cells at TT with ``DFFHQx4`` flops, not the flow's settings),
 ``write_overflow`` grows from 12,745 to 14,080 cells (2,286 to 2,608 um2,
 4,268 to 4,880 flops, 52 to 60 clock gates), each ``backing_bank`` from
 2,219 to 2,250 cells, and ``miss_replay`` from 7,471 to 7,484, about
-1,600 cells and 345 um2 in all. The change has not been through the flow,
-so its timing, its utilization in the frozen outline, its scan chains and
-its power are not yet measured. An independent review of the change is
-still to come.
+1,600 cells and 345 um2 in all. In the flow (run 20) the whole block
+synthesizes to 119,165 cells against 117,712, and placement, the tree and
+global routing meet the frozen outline's targets (runs/20_write_path.rst).
+Its detailed route, its extracted timing and its power are not yet
+measured.
+
+The reference model and the bench now follow the specification (commit
+981d942): the sign-off command's bench passes 16 of 16 items, among them
+``stall_split``, which sends 32 writebacks after a burst split ten ways
+over the buses at both stall levels and loses none (longest queue 13 at
+STALL_LEVEL 2). Coverage is 100% of lines and branches, and 28 of 30
+mutants are caught, with the same two survivors.
+
+An independent review worked the cases of this section through the RTL,
+and recomputed the stall length (264 cycles) and the replay bound (355),
+and found the RTL in agreement with the specification. It checked that
+``make overflow-bound`` follows the RTL edge by edge (the two edges from
+the bus to the eviction register, a slot drained on the feed edge counted
+as free, the lower free slot, the drain pick and its wrap, the favour of
+the previous cycle's counts and the registered stall), and ran it again
+(13 and 14). A copy restricted by the number of buses found that three
+buses reach 14 and two only 12. It found one mistake in the second example
+above, now corrected: the read is registered two edges after the last
+queued write of its bank is fed, not one. It also found that the
+top-level run ``blocked_read`` never reached the held-read state, since
+its miss was queued after bus 1's queue had emptied (row below). Two
+questions stay open. The search leaves out frees, on the ground that they
+only take writes away, but a free moves a bank's pointer and a hole counts
+toward the favour, so that ground is not shown; a copy of the search with
+frees did not finish in 40 minutes. And the case of several banks (row
+below) is unshown either way: an exhaustive search of two banks and two
+buses was stopped at 270 million states and 46 GB. With the depth equal to
+the largest queue of one bank at STALL_LEVEL 2, either case, if it adds a
+write, would lose it.
 
 .. list-table::
    :header-rows: 1
@@ -1067,6 +1122,25 @@ still to come.
        in round-robin and has no held-read stall, so the bench disagrees
        with the RTL.
      - serious
-     - The model is to follow the specification of commit cd72df2, and the
-       bench is to gain a case for each fault.
-     - not done in this change; the bench run above
+     - The model follows the specification of commit cd72df2, and the bench
+       has a case for each fault.
+     - bench runs ``stall_split`` and ``blocked_read``; the sign-off
+       command's bench, 16 of 16 items on commit 981d942
+   * - Frees during a burst: a free moves a bank's pointer and leaves a
+       hole that counts toward the favour, which the search leaves out.
+     - minor
+     - None in the RTL. Not shown either way.
+     - not covered; a search with frees did not finish in 40 minutes
+   * - The bench run ``blocked_read`` delivered its source after one replay
+       without a stall, because its miss was queued after bus 1's queue had
+       emptied, so the held-read stall was not tested at the ports.
+     - minor
+     - The run now waits until bus 1's queue holds one bank-0 write on
+       every edge, below STALL_LEVEL, queues the miss while it does, and
+       requires ``iq_stall`` to rise before delivery and delivery after
+       more than one replay (3 replays and 5 stall cycles on the current
+       RTL).
+     - ``blocked_read``; on a copy of the RTL without the held-read term it
+       fails (the model's ``iq_stall`` differs from edge 220, and with a
+       model without the term too, the source is not delivered within 355
+       replays)
