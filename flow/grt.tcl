@@ -26,7 +26,11 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/gr
 # only a net whose pins change gcell, so each such net's driver moves by
 # 1.2 um and back, through the incremental router each way with the layers'
 # derating lifted: those nets are routed again on the whole track supply,
-# and every other net keeps its route.
+# and every other net keeps its route. An incremental route runs no extra
+# rounds, and in run 20 the first of the two stopped the stage with
+# GRT-0116 on 13 such nets, so these two may end congested. The repair's
+# incremental routes below take no -allow_congestion, so an overflow that
+# is left still stops the stage.
 proc planar_guide_length {net} {
   set length 0
   foreach guide [$net getGuides] {
@@ -81,7 +85,8 @@ if {$detours ne {}} {
       lassign [$driver getLocation] x y
       $driver setLocation [expr {$x + $offset}] $y
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build/reports/grt_congestion_clock_detours.rpt
   }
   set_flow_grt_layers
   foreach detour $detours {

@@ -263,3 +263,16 @@ file.
      - -11.4 ps (SS, sign-off item, 1 endpoint)
      - 0
      - 0 (router; sign-off routing, DRC and LVS not run)
+   * - 20 (20_write_path)
+     - d954115 (make grt on a new build folder)
+     - 24
+     - the tree; the first global route ended with 0 overflow, and the
+       stage stopped with GRT-0116 as it routed 13 detoured clock nets
+       again
+     - 118,820
+     - 18,853 placed, 20,296 after the tree
+     - +4.7 (after the tree)
+     - 0.00
+     - +1.4 ps (SS, after the tree)
+     - 0 (first global route)
+     - not run
