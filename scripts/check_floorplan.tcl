@@ -9,10 +9,33 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
 
+# Misses listed in signoff/pending as check_floorplan/ITEM
+# A listed miss is still run and printed, as MISS, and does not fail the
+# check. A listed item that passes fails, so that its row gets removed.
+set listed {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^check_floorplan/(\S+)\s} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $pending
+}
+
 proc result {item ok detail} {
-  global failures
-  puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-  if {!$ok} {
+  global failures listed
+  set is_listed [expr {$item in $listed}]
+  if {$ok && $is_listed} {
+    puts [format "%-4s %-28s %s" FAIL $item "$detail (passes, but listed in signoff/pending)"]
+    incr failures
+  } elseif {$ok} {
+    puts [format "%-4s %-28s %s" PASS $item $detail]
+  } elseif {$is_listed} {
+    puts [format "%-4s %-28s %s" MISS $item "$detail (listed in signoff/pending)"]
+  } else {
+    puts [format "%-4s %-28s %s" FAIL $item $detail]
     incr failures
   }
 }
