@@ -107,6 +107,20 @@ an edge overflowed by one of the 13 nets and stopped the stage. Why the router r
 with the adjustments lifted, and what the warning's 100% refers to, was not
 found in this run. In run 15 the same step routed its one net again.
 
+Second try
+==========
+
+``make grt`` then ran the stage of commit 9edee35, whose detour step may
+end congested. It routed the 13 clock nets again (four of them to under
+55 um of guides, the others to 103 to 125 um), and the stage then stopped
+on the repair's first incremental route, after ``repair_design``, with the
+same error::
+
+   Error: grt.tcl, 106 GRT-0116
+
+So an overflow was left after the detour step or made by the repair; which
+of the two was not read before the landing. No database was saved.
+
 What was not run
 ================
 

@@ -13,8 +13,8 @@ the fabric clock holds the mode bits and the event counters.
 ![finished block](runs/final.png)
 
 The picture is the finished database of run 17: run 16's detailed route of
-the current RTL (commit aa9db87), taken to the GDS without the timing ECO,
-drawn without the power grid. Run 18's finished database differs from it
+the RTL of commit aa9db87, the RTL before the current one, taken to the GDS
+without the timing ECO, drawn without the power grid. Run 18's finished database differs from it
 only in the threshold flavour of 37 clock buffers, which the picture does
 not show. SRAM banks stand in two rows along the north
 and south edges with their pin channels on the west side, issue-queue pins
@@ -25,8 +25,15 @@ test pins on the south edge. It was drawn by `flow/picture.tcl`
 ## Targets and results
 
 Nothing is signed off. Figures come from the run named in the last column;
-runs are listed in [runs/runs.rst](runs/runs.rst). Sign-off figures marked
-run 18 are from `signoff run signoff/register_cache.toml --record -j 8`,
+runs are listed in [runs/runs.rst](runs/runs.rst). The current RTL (three
+mends since commit aa9db87, below) has been taken through the tree and a
+first global route in run 20, on commit d954115, whose global-routing stage
+stopped at the clock re-route. Its function figures (bench, coverage,
+mutants) are from `signoff run --only lock,design,bench,coverage,mutants` on
+commit 981d942, and the bench's 16 of 16 on commit 2c668e5. Every figure
+after the tree, and every layout figure marked with a run before 20, is of
+the RTL of commit aa9db87 and does not yet stand for the current RTL.
+Sign-off figures marked run 18 are from `signoff run signoff/register_cache.toml --record -j 8`,
 started on commit 38aa01b, on run 16's clean route of the current RTL
 (RTL aa9db87, route of commit 092a897) taken to the GDS through the
 finishing stage's clock balance and without the timing ECO (`make gds
@@ -48,22 +55,23 @@ placed, tree and global-routing ones, run 14 the synthesized ones, and run
 | hit/miss latency | at most 1 cycle | 1 | same |
 | hit operand latency | at most 4 cycles | 4 | same |
 | conflict-free miss latency | at most 7 cycles | 7 | same |
-| coverage (lines, branches) | 90% each | 100%, 100% (686 lines, 176 branches; one saturation branch excluded) | signoff `coverage`, commit aa9db87 |
-| mutants (all, control) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 | signoff `mutants` |
+| coverage (lines, branches) | 90% each | 100%, 100% (one saturation branch excluded) | signoff `coverage`, commit 981d942 |
+| mutants (all, control) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 | signoff `mutants`, commit 981d942 |
+| largest overflow queue under the stall contract, one bank, every split of the writebacks | at most `OVERFLOW_DEPTH` (14) | 13 at STALL_LEVEL 1, 14 at 2 (round-robin drain: 24 and 25) | `make overflow-bound` |
 | netlist equal to the RTL and to synthesis; gate-level bench | proved or passed | pass | signoff `equiv`, `rtl`, `gatesim` |
-| size | about 50,000 instances planned; corrected to about 115,000 synthesized cells at 24 entries, at most 230,000 | 117,712 synthesized (117,440 placed, 127,218 after the tree) | runs 14 and 15 |
-| start utilization | 48% | 48.4% | run 14, floorplan report |
+| size | about 50,000 instances planned; corrected to about 115,000 synthesized cells at 24 entries, at most 230,000 | 119,165 synthesized (118,820 placed, 128,883 after the tree) | run 20 |
+| start utilization | 48% | 49.2%, missed (48.4% at the outline's freeze; listed in `signoff/pending`) | run 20, floorplan report |
 | outline | 1.4:1, long edges west and east | core 166.320 x 233.010 um, die 170.640 x 237.330 um | run 7 |
 | utilization, routed | at most 70% | 56.89% (127,878 cells, 20,044 um2) | run 16, stage report |
 | SLVT cells | at most 28% | 12.8% | same |
-| setup at SS, func, placed | WNS no worse than -57 ps | -2.6 ps (TNS -6.2 ps) | run 15 |
-| setup at SS after the tree, after global routing | met at sign-off | +5.1 ps after the tree; -50.1 ps (TNS -0.14 ns) after global routing and its setup repair, with no hold repair there (hold -22.8 ps at SS, -35.1 ps at FF, left to the timing ECO) | run 15, second global route (flow 8d50def) |
+| setup at SS, func, placed | WNS no worse than -57 ps | -4.4 ps (TNS -26.8 ps) | run 20 |
+| setup at SS after the tree, after global routing | met at sign-off | +4.7 ps after the tree, hold met at SS and FF (run 20); after global routing, older RTL: -50.1 ps (TNS -0.14 ns) after global routing and its setup repair, with no hold repair there (hold -22.8 ps at SS, -35.1 ps at FF, left to the timing ECO) | run 15, second global route (flow 8d50def) |
 | setup, every mode and corner, extracted | no negative slack | -102.3 ps at SS (func and shift), 434 of 38,596 endpoints, -9.26 ns, on the route without the timing ECO | signoff `slack`, run 18 |
 | hold, every mode and corner, extracted | no negative slack | -33.6 ps at FF (30 endpoints), -25.6 ps at TT, -24.7 ps at SS, on scan inputs | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 466.8 ps, skew 75.4 ps over 18,664 flops (earliest 391.3 ps), with the clock balance's 37 SLVT tree buffers (run 17 without it: 487.0 ps, 95.7 ps) | run 18, the recipe of `make signoff-checks` run by hand |
 | clock-pin slew at TT | at most 60 ps | 42.0 ps, none of 18,738 register clock pins over | signoff `clocks`, run 18 |
 | registers on port paths near the mean arrival | 5% of the period (57.1 ps) | 39.9 ps at SS, 48.9 at TT, 56.6 at FF (0.5 ps inside), at the head of scan chain 0, a counter flop (run 17 without the clock balance: 58.6, 60.4, 62.3 ps) | same |
-| global routing overflow | none | 0, with M2 and M3 held back by half (M2 64%, M3 76%, M4 53%, M5 62%, M6 37%, M7 39% of the adjusted capacity; 2,045,281 um) | run 15 |
+| global routing overflow | none | run 20: 0 after the first global route (M2 64%, M3 77%, M4 53%, M5 63%, M6 38%, M7 41%; 2,073,596 um), then GRT-0116 as 13 detoured clock nets were routed again; older RTL, run 15: 0, with M2 and M3 held back by half (M2 64%, M3 76%, M4 53%, M5 62%, M6 37%, M7 39% of the adjusted capacity; 2,045,281 um) | run 15 |
 | detailed routing | clean | 0 violations after the tenth pass, at the default limit of 64 (4 h 08 min on 12 threads, 44.3 GB peak under jemalloc); run 12's older RTL also routed clean | run 16 |
 | setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -102.3 ps (TNS -9.54 ns) at SS, +252.0 ps at FF; hold -30.4 ps at SS, -36.8 ps at FF | run 16, stage report |
 | timing ECO, repair before its detailed route | setup margin 40 ps at SS, hold met | setup +40.0 ps, hold +8.0 ps (the stage's own figures: extracted values, placement estimates for the changed nets); 3,575 threshold swaps that keep their wires, 81 cells resized, 651 buffers; 1,649 nets left to route; its incremental detailed route stopped on DRT-1231 in run 17, and again in its third pass in run 18 with the scan-enable nets unwired, and was ended by hand both times | runs 16 to 18, `flow/eco.tcl` |
@@ -82,7 +90,7 @@ The RTL was frozen at commit cae3e57 with 16,708 um2 of synthesized cells and
 1,873 um2 of SRAM. At 48% and 1.4 to 1 these give a core of 166.320 by
 233.010 um and a die of 170.640 by 237.330 um, which `flow/floorplan.tcl`
 now holds fixed. Later RTL changes need a reason from a report, a review or a
-failing test. Two have been made since, each with its reason, cases, tests
+failing test. Five have been made since, each with its reason, cases, tests
 and an independent review in the design review:
 
 * each overflow queue is a ring of 13 slots holding at most 12 writes
@@ -91,11 +99,28 @@ and an independent review in the design review:
 * the dead-write filter registers its inputs once before the sum (commit
   f29879e, section Dead-write count stage), so that the count's adder tree
   and saturation get a cycle of their own, and a dead write shows in its
-  counter one edge later.
+  counter one edge later;
+* each bank drains first the slots of the buses whose overflow queue was
+  the longest in the cycle before, and each queue holds 14 writes in a
+  ring of 15 (section Favoured drain and held-read stall), so that no write
+  is lost under the stall contract, whatever buses carry the writebacks;
+* `iq_stall` also rises while a bank's queued read waits on an
+  overflow-queue write for its bank (same section), so that a missed
+  source is delivered at STALL_LEVEL 2 under a steady write stream;
+* the fabric clears the control request toggle only while it sees the core
+  in reset, on the edge that loads the crossing copy with CONTROL, and
+  sends nothing in its own reset (section Control handshake across resets),
+  so that the core never loads a CONTROL value that was not written after
+  a power-up at the minimum reset lengths. The two clocks must now start
+  within 8 ns of each other, and `hclk` must run for 8 cycles after
+  `rst_n` rises (integration notes, Clocks and resets).
 
-With both, synthesis gives 117,712 cells and 16,884 um2 (start utilization
-48.4%). Runs up to 12 are on the RTL of commit cae3e57, run 13 on the spare
-slot alone, and run 14 on both changes. The reference model and the bench's
+The last three are in commits f2674ad and 316d412 (merged in d954115). With
+the first two, synthesis gave 117,712 cells and 16,884 um2 (start
+utilization 48.4%); with all five it gives 119,165 cells and a start
+utilization of 49.2% (run 20). Runs up to 12 are on the RTL of commit
+cae3e57, run 13 on the spare slot alone, runs 14 to 19 on the first two
+changes, and run 20 on all five. The reference model and the bench's
 counter-snapshot case now count every event on the edge at which the RTL
 shows it (the latency table of the register description, Core side); before
 commit aa9db87 the model counted dead writes, conflicts and late operands
@@ -104,7 +129,7 @@ one edge early, and the compare allowed one edge of lag, which hid it.
 Closed: the specification and interface (doc/), the RTL of every unit at full
 size, the reference model, the self-checking bench with its twelve runs, the
 coverage and mutant bars, the constraints for both modes, and every flow
-stage from synthesis to GDS. The current RTL is routed clean (run 16) and,
+stage from synthesis to GDS. The RTL of commit aa9db87 is routed clean (run 16) and,
 without the timing ECO, passes sign-off's routing, DRC, LVS, IR-drop,
 clock-pin slew and, with the finishing stage's clock balance, port-register
 skew checks, and every own check, the clk skew included (run 18). A whole
@@ -112,7 +137,41 @@ skew checks, and every own check, the clk skew included (run 18). A whole
 
 Open:
 
-* The timing ECO. Its whole-block route from the guides ended clean in
+* The layout of the current RTL. Run 20 placed it and built its tree
+  (setup +4.7 ps at SS, hold met), and its first global route ended with
+  no overflow, but the step that routes detoured clock nets again stopped
+  the stage with GRT-0116 on 13 nets (runs/20_write_path.rst). That step's
+  incremental routes may now end congested, while the repair's still stop
+  the stage on any overflow left, and a second try of the stage stopped
+  there, on the repair's first incremental route (GRT-0116). The detailed
+  route, the timing ECO, sign-off and the views of the current RTL have
+  not run, so every routed, ECO and sign-off figure below is of the RTL of
+  commit aa9db87. The ECO stages (`flow/eco.tcl`, `flow/eco_changes.tcl`,
+  `flow/eco_route.tcl`) are kept in the flow as they ran for run 19 at
+  commit 9147d3d; their net classes were chosen on run 16's route and are
+  to be judged again on the new route.
+* The start utilization is 49.2% of the frozen core against the
+  specification's 48%, which the floorplan check holds within one point.
+  The three mends add about 1,450 cells and the outline stays as frozen at
+  RTL freeze, so the item is listed in `signoff/pending` and the check
+  prints it as a miss.
+* The overflow depth rests on an exhaustive search of one bank's write
+  path without frees. Writes to several banks and frees during a burst are
+  argued in the specification but not shown either way, and a search of
+  two banks did not finish (design review, Favoured drain and held-read
+  stall). The depth of 14 equals the largest queue of one bank at
+  STALL_LEVEL 2, so an extra write in either case would be lost. The
+  bound of 355 replays for a held read is coarse.
+* The power-up rule of the control handshake holds only with the two
+  clocks starting within 8 ns of each other and `hclk` at 250 MHz. The
+  review found that below about 165 MHz a send made just before the fabric
+  sees a core reset lands after it (still with a value of CONTROL), and
+  that below about 60 MHz the fabric can miss a core reset of the minimum
+  length. The top-level `power_up` runs catch the old RTL only on a few
+  random starts (seed 5 of 24 tried), since the others fail a few percent
+  of the time. The Murphi pipeline model (`make model`) still drains in
+  round-robin and has no held-read stall; it was not run.
+* The timing ECO (older RTL). Its whole-block route from the guides ended clean in
   16 passes (5 h 24 min on 12 threads, 44.2 GB; run 19,
   runs/19_eco_reroute.rst), after the incremental route had stopped on
   DRT-1231 in runs 17 and 18. On that database signoff's `slack` and
@@ -208,22 +267,15 @@ The test command, which CI runs on every landing, is
 
 It runs the unit tests (`make unit`),
 `signoff run signoff/register_cache.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check (`make xcheck`), the flow through global placement
+the four-state reset check (`make xcheck`) and its fault run, the overflow
+depth search (`make overflow-bound`), the flow through global placement
 (`make place`), the floorplan and scan target check (`make check-floorplan`)
 and the early sign-off on the placed database (`make ci-early`). The
 sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
-checkout with an empty HOME it passed 7 of 7 steps in 17.8 minutes (1,068
-s) on commit ec9a782, on an otherwise idle machine; the commits after it
-change only documents and one comment in a flow script that CI does not
-run. Beside a sign-off run on 8 threads and the hand-off
-views on 4 it took 1,157 s (commit a24ba04), beside the timing ECO's
-detailed route on 12 threads 1,129 s (commit ef103ea), on an idle machine
-earlier 968 s (commit 529ea0f), and beside global or detailed routing earlier 1,314 s
-(commit 8d50def) and 1,573 s (49e304e). The placement lane is the long pole (856 s on 529ea0f). An earlier trial with
-that lane on eight threads gained nothing (1,377 s against 1,360 s on
-four): synthesis's ABC alone takes minutes on one thread, and CI stays on
-four.
+checkout with an empty HOME it passed 8 of 8 steps in 28.9 minutes (1,733 s)
+on commit 6ed84c1, beside global routing on 12 threads; the commits after it
+change only documents. The placement lane is the long pole (1,514 s there).
 
 Other targets:
 
@@ -246,6 +298,7 @@ Other targets:
 | `make xcheck`, `make xcheck-fault` | four-state reset simulation, RTL and netlist; and on RTL with a reset taken out |
 | `make scan-check`, `make scan-check-fault` | shift through every chain of the placed netlist; and on copies with a broken and a short chain |
 | `make model` | Murphi models of the write, free, miss and replay ordering |
+| `make overflow-bound` | exhaustive search of one bank's write path under the stall contract, which fails if an overflow queue passes `OVERFLOW_DEPTH` |
 | `make kit-eco` | the late kit update as an ECO on the closed database, in `build/register_cache_eco`, with the own check (`KIT_ECO_ROUTE=0` stops before detailed routing) |
 | `make kit-eco-check`, `make kit-eco-fault` | no banned cell left and at most 5% of the cells changed; and each check of the update on a faulty input |
 | `make signoff-eco` | `signoff run` of the ECO's configuration and its own check (part of `make signoff`) |
@@ -304,5 +357,5 @@ reroutes only the areas with markers, 35 minutes and then a few.
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, registers, integration notes, design review, verification, the kit-update ECO note |
 | eco/ | make rules of the kit-update ECO |
-| model/ | Murphi models |
+| model/ | Murphi models and the overflow depth search |
 | runs/ | run table, run records, the layout picture, and probes of tool behaviour (`runs/probes/`) |
