@@ -52,6 +52,7 @@ OPENROAD = env FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) NUM_CORES=$(NUM_CORES) TIMING
 	DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD_PYTHON = openroad -python -no_splash -exit
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
 # Synthesis
@@ -193,12 +194,20 @@ $(BUILD)/eco.odb: $(BUILD)/eco_route.stamp
 	STAGE=eco $(OPENROAD) -log $(BUILD)/logs/eco_report.log flow/stage_report.tcl
 
 # Each continuation writes its passes to a folder of its own, numbered on.
+# The nets whose wires touch a pin in a worker box without its access
+# point lose their wires first (flow/pin_crossings.py), since the router's
+# first pass on a wired block stops with DRT-1231 on them.
 ECO_CONTINUE_FROM ?= $(lastword $(shell ls -tr $(ECO_PASSES)/*/drt_iter*.odb 2>/dev/null))
 eco-continue:
 	@test -n "$(ECO_CONTINUE_FROM)" || { echo "eco-continue: no pass of the ECO's route to go on from"; exit 1; }
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	cp $(ECO_CONTINUE_FROM) $(BUILD)/eco_resume.odb
+	$(OPENROAD_PYTHON) flow/pin_crossings.py $(BUILD)/eco_resume.odb $(BUILD)/reports/eco_crossings.txt \
+	  >$(BUILD)/logs/pin_crossings.log 2>&1 || { tail -5 $(BUILD)/logs/pin_crossings.log; exit 1; }
+	@grep '^pin_crossings:' $(BUILD)/logs/pin_crossings.log
 	env $(ROUTER_ALLOCATOR) ECO_ROUTE_IN=$(BUILD)/eco_resume.odb ECO_ROUTE_OUT=$(BUILD)/eco.odb ECO_ROUTE_REPORT=eco \
-	  ECO_ROUTE_CONTINUE=1 ROUTE_SNAPSHOT_DIR=$(ECO_PASSES)/$(words $(wildcard $(ECO_PASSES)/*)) \
+	  ECO_ROUTE_CONTINUE=1 ECO_ROUTE_UNWIRE=$(BUILD)/reports/eco_crossings.txt \
+	  ROUTE_SNAPSHOT_DIR=$(ECO_PASSES)/$(words $(wildcard $(ECO_PASSES)/*)) \
 	  $(OPENROAD) -log $(BUILD)/logs/eco_continue.log flow/eco_route.tcl
 	STAGE=eco $(OPENROAD) -log $(BUILD)/logs/eco_report.log flow/stage_report.tcl
 

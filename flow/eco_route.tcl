@@ -26,10 +26,13 @@
 #
 # ECO_ROUTE_CONTINUE=1 reads a database whose nets all have wires, such as
 # the router's last snapshot of a route stopped with its session, and
-# routes on from it without unwiring anything. From the snapshot of run
-# 22's first whole-block pass it stopped on DRT-1231 ten minutes in, at the
-# same pins as the incremental route: the router's incremental passes raise
-# it at those pins on its own wiring too.
+# routes on from it. The router's first pass on a wired block sets up every
+# worker box, and stops with DRT-1231 where a wire of its own earlier pass
+# touches a pin in a box that holds none of the pin's access points (run
+# 22: three flop pins, ten minutes in). ECO_ROUTE_UNWIRE names a file of
+# nets, one a line, that lose their wires first (flow/pin_crossings.py
+# lists those whose wires touch a pin so), and are routed again from their
+# guides.
 #
 # A route that ends with markers left (DROUTE_END_ITER below what it needs)
 # is written all the same, with its marker count; one that ends clean must
@@ -55,6 +58,9 @@ set whole [expr {[info exists ::env(ECO_ROUTE_WHOLE)] && $::env(ECO_ROUTE_WHOLE)
 if {$continue} {
   if {$unwired != 0} {
     error "eco_route: a route goes on only from a database whose nets all have wires"
+  }
+  if {[info exists ::env(ECO_ROUTE_UNWIRE)]} {
+    unwire_listed $::env(ECO_ROUTE_UNWIRE)
   }
 } elseif {$unwired == 0} {
   # A database that the ECO left with every net wired passes on as it is

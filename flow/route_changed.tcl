@@ -170,6 +170,32 @@ proc unwire_neighbours {before_path reach_um} {
   return $unwired
 }
 
+# The nets named in a file, one a line, lose their wires
+# Every name must be a signal or clock net of the block with wires, and
+# guides to route it again by.
+# Returns the number of nets unwired.
+proc unwire_listed {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "unwire_listed: $path names $name, which is no net of the block"
+    }
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      error "unwire_listed: $path names $name, which is no wired signal or clock net"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend nets $net
+  }
+  require_guides $nets
+  puts "unwire_listed: [llength $nets] nets unwired from $path"
+  return [llength $nets]
+}
+
 # Markers in a detailed router's violation report
 proc route_markers {report} {
   if {![file exists $report]} {
