@@ -52,7 +52,6 @@ OPENROAD = env FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) NUM_CORES=$(NUM_CORES) TIMING
 	DROUTE_END_ITER=$(DROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-OPENROAD_PYTHON = openroad -python -no_splash -exit
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
 # Synthesis
@@ -134,7 +133,7 @@ grt: $(BUILD)/grt.odb
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(SDC_FILES) $(GRT_SCRIPTS) -- "$(TOOL_VERSIONS)"
 
-$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco_grt.odb $(BUILD)/eco.odb: private override NUM_CORES := $(ROUTE_CORES)
+$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco_grt.odb $(BUILD)/eco.odb eco-continue: private override NUM_CORES := $(ROUTE_CORES)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -176,8 +175,8 @@ $(BUILD)/eco_grt.odb: $(BUILD)/eco.stamp
 # stopped on DRT-1231 in its first pass in run 22 as in runs 17 and 18. The router writes its
 # database after each pass in ECO_PASSES, and `make eco-continue` routes on
 # from the last of them (or from ECO_CONTINUE_FROM) into eco.odb, for a
-# route that its session stopped or that ended with markers left. In run 22
-# that continuation stopped on DRT-1231 in its first, incremental pass.
+# route that its session stopped or that ended with markers left
+# (runs/23_eco_continue.rst).
 ECO_ROUTE_WHOLE ?= 1
 ECO_PASSES = $(abspath $(BUILD)/eco_passes)
 
@@ -193,20 +192,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco_route.stamp
 	  $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/eco_route.tcl
 	STAGE=eco $(OPENROAD) -log $(BUILD)/logs/eco_report.log flow/stage_report.tcl
 
-# Each continuation writes its passes to a folder of its own, numbered on.
-# The nets whose wires touch a pin in a worker box without its access
-# point lose their wires first (flow/pin_crossings.py), since the router's
-# first pass on a wired block stops with DRT-1231 on them.
+# Each continuation writes its last pass to a folder of its own, numbered
+# on (drt_iterN.odb, N the pass of the route's schedule), and stops before a
+# pass that would likely end after ECO_ROUTE_HOURS (flow/eco_route.tcl).
 ECO_CONTINUE_FROM ?= $(lastword $(shell ls -tr $(ECO_PASSES)/*/drt_iter*.odb 2>/dev/null))
+ECO_CONTINUE_PASS = $(shell echo $(notdir $(ECO_CONTINUE_FROM)) | sed -n 's/^drt_iter\([0-9]*\)\.odb$$/\1/p')
+ECO_ROUTE_HOURS ?= 5
 eco-continue:
 	@test -n "$(ECO_CONTINUE_FROM)" || { echo "eco-continue: no pass of the ECO's route to go on from"; exit 1; }
+	@test -n "$(ECO_CONTINUE_PASS)" || { echo "eco-continue: $(ECO_CONTINUE_FROM) is not named drt_iterN.odb"; exit 1; }
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	cp $(ECO_CONTINUE_FROM) $(BUILD)/eco_resume.odb
-	$(OPENROAD_PYTHON) flow/pin_crossings.py $(BUILD)/eco_resume.odb $(BUILD)/reports/eco_crossings.txt \
-	  >$(BUILD)/logs/pin_crossings.log 2>&1 || { tail -5 $(BUILD)/logs/pin_crossings.log; exit 1; }
-	@grep '^pin_crossings:' $(BUILD)/logs/pin_crossings.log
 	env $(ROUTER_ALLOCATOR) ECO_ROUTE_IN=$(BUILD)/eco_resume.odb ECO_ROUTE_OUT=$(BUILD)/eco.odb ECO_ROUTE_REPORT=eco \
-	  ECO_ROUTE_CONTINUE=1 ECO_ROUTE_UNWIRE=$(BUILD)/reports/eco_crossings.txt \
+	  ECO_ROUTE_CONTINUE=1 ECO_ROUTE_FIRST_PASS=$(shell expr $(ECO_CONTINUE_PASS) + 1) ECO_ROUTE_HOURS=$(ECO_ROUTE_HOURS) \
 	  ROUTE_SNAPSHOT_DIR=$(ECO_PASSES)/$(words $(wildcard $(ECO_PASSES)/*)) \
 	  $(OPENROAD) -log $(BUILD)/logs/eco_continue.log flow/eco_route.tcl
 	STAGE=eco $(OPENROAD) -log $(BUILD)/logs/eco_report.log flow/stage_report.tcl

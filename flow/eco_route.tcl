@@ -24,15 +24,21 @@
 # runs 17 and 18 stopped so, and their retries stopped again. The router
 # raises it when every access point of a pin lies outside the worker's box.
 #
-# ECO_ROUTE_CONTINUE=1 reads a database whose nets all have wires, such as
-# the router's last snapshot of a route stopped with its session, and
-# routes on from it. The router's first pass on a wired block sets up every
-# worker box, and stops with DRT-1231 where a wire of its own earlier pass
-# touches a pin in a box that holds none of the pin's access points (run
-# 22: three flop pins, ten minutes in). ECO_ROUTE_UNWIRE names a file of
-# nets, one a line, that lose their wires first (flow/pin_crossings.py
-# lists those whose wires touch a pin so), and are routed again from their
-# guides.
+# ECO_ROUTE_CONTINUE=1 reads a database whose nets all have wires from the
+# router's passes up to ECO_ROUTE_FIRST_PASS - 1, such as the router's
+# snapshot of a route stopped with its session, and routes on from it pass
+# by pass (route_on, flow/route_changed.tcl) until the route is clean or the
+# next pass would likely end after ECO_ROUTE_HOURS; it then writes the
+# database, also as the pass's snapshot in ROUTE_SNAPSHOT_DIR, for the next
+# continuation. Its first pass sets up every worker box and stops with
+# DRT-1231 where a wire touches a pin in a box that holds none of the pin's
+# access points: the router's wires end on the edges of the boxes that laid
+# them, so at three flop pins of run 22 a pass on the same boxes as the
+# pass before stopped ten minutes in. The nets whose wires touch a pin so
+# on the first pass's boxes (flow/pin_crossings.py) therefore lose their
+# wires first and are routed again from their guides. A pass stopped by an
+# error keeps the passes before it: the database is written, then the
+# error raised.
 #
 # A route that ends with markers left (DROUTE_END_ITER below what it needs)
 # is written all the same, with its marker count; one that ends clean must
@@ -59,8 +65,12 @@ if {$continue} {
   if {$unwired != 0} {
     error "eco_route: a route goes on only from a database whose nets all have wires"
   }
-  if {[info exists ::env(ECO_ROUTE_UNWIRE)]} {
-    unwire_listed $::env(ECO_ROUTE_UNWIRE)
+  set first_pass $::env(ECO_ROUTE_FIRST_PASS)
+  set crossings $build/reports/$::env(ECO_ROUTE_REPORT)_crossings.txt
+  exec openroad -python -no_splash -exit [file dirname [info script]]/pin_crossings.py \
+    $::env(ECO_ROUTE_IN) $crossings 0 >@ stdout 2>@ stderr
+  if {[file size $crossings] > 0} {
+    unwire_listed $crossings
   }
 } elseif {$unwired == 0} {
   # A database that the ECO left with every net wired passes on as it is
@@ -73,11 +83,23 @@ if {$continue} {
 }
 
 set report $build/reports/$::env(ECO_ROUTE_REPORT)_drc.rpt
-route_changed $report
+if {$continue} {
+  set pass [route_on $report $first_pass $::env(ECO_ROUTE_HOURS)]
+} else {
+  route_changed $report
+  set pass $::env(DROUTE_END_ITER)
+}
 set markers [route_markers $report]
 write_db $::env(ECO_ROUTE_OUT)
 if {$markers > 0} {
-  puts "eco_route: $markers markers left after pass $::env(DROUTE_END_ITER); the database is written unfinished"
+  if {$continue} {
+    file mkdir $::env(ROUTE_SNAPSHOT_DIR)
+    write_db $::env(ROUTE_SNAPSHOT_DIR)/drt_iter$pass.odb
+  }
+  puts "eco_route: $markers markers left after pass $pass; the database is written unfinished"
+  if {[info exists ::route_on_error]} {
+    error "eco_route: the pass after pass $pass stopped: $::route_on_error"
+  }
   exit
 }
 set antennas [check_antennas -report_file $build/reports/$::env(ECO_ROUTE_REPORT)_antennas.rpt]

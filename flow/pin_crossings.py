@@ -1,7 +1,7 @@
 # Nets whose wires touch a pin inside a detailed-routing worker that holds
 # none of the pin's access points
 #
-#   openroad -python -exit flow/pin_crossings.py IN.odb OUT.txt
+#   openroad -python -exit flow/pin_crossings.py IN.odb OUT.txt [OFFSET]
 #
 # When the detailed router starts on a database whose nets already have
 # wires, its first pass sets up every worker box of 7 x 7 routing cells,
@@ -23,9 +23,6 @@ import sys
 import odb
 
 WORKER_CELLS = 7
-# The first-pass worker boxes start at routing cell 0 (the router's pass 0
-# has offset 0).
-OFFSETS = [0]
 
 
 def worker_spans(coord, grid, offset):
@@ -91,8 +88,11 @@ def wire_points(wire):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python -exit flow/pin_crossings.py IN.odb OUT.txt")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: openroad -python -exit flow/pin_crossings.py IN.odb OUT.txt [OFFSET]")
+    # The worker boxes of the first pass start OFFSET routing cells from the
+    # grid's origin (0 unless given; the router's own first pass has 0)
+    offsets = [int(sys.argv[3]) if len(sys.argv) == 4 else 0]
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -137,7 +137,7 @@ def main():
                 if not any(b[0] == layer and b[1] <= x <= b[3] and b[2] <= y <= b[4] for b in boxes):
                     continue
                 hit = False
-                for offset in OFFSETS:
+                for offset in offsets:
                     for kx in worker_spans(x, gx, offset):
                         for ky in worker_spans(y, gy, offset):
                             if not any(inside(ax, kx, gx, offset) and inside(ay, ky, gy, offset)
@@ -152,9 +152,9 @@ def main():
     with open(sys.argv[2], "w") as out:
         for name in sorted(nets):
             out.write(name + "\n")
-    print("pin_crossings: %d wired nets, %d pins touched by a wire in a worker box without "
+    print("pin_crossings: worker boxes at offset %d; %d wired nets, %d pins touched by a wire in a worker box without "
           "their preferred access point, %d nets to unwire; %d pins without a stored access point"
-          % (wired, len(pins), len(nets), unread))
+          % (offsets[0], wired, len(pins), len(nets), unread))
 
 
 main()

@@ -196,6 +196,101 @@ proc unwire_listed {path} {
   return [llength $nets]
 }
 
+# The detailed router's default pass schedule, passes 0 to 33 (FlexDR's
+# strategy, with its default shape cost of 8 and marker cost of 32): worker
+# size in routing cells, offset, maze iterations, DRC, marker and fixed-shape
+# costs, marker decay, rip-up mode and whether to follow the guides. A clean
+# route of this block ended by pass 15 (runs 16 and 19).
+proc drt_schedule {} {
+  return {
+    {7 0 3 8 0 8 0.950 ALL 1}
+    {7 -2 3 8 8 8 0.950 ALL 1}
+    {7 -5 3 8 8 8 0.950 ALL 1}
+    {7 0 8 8 32 16 0.950 DRC 0}
+    {7 -1 8 8 32 16 0.950 DRC 0}
+    {7 -2 8 8 32 16 0.950 DRC 0}
+    {7 -3 8 8 32 16 0.950 DRC 0}
+    {7 -4 8 8 32 16 0.950 DRC 0}
+    {7 -5 8 8 32 16 0.950 DRC 0}
+    {7 -6 8 8 32 16 0.950 DRC 0}
+    {7 0 8 16 32 24 0.950 DRC 0}
+    {7 -1 8 16 32 24 0.950 DRC 0}
+    {7 -2 8 16 32 24 0.950 DRC 0}
+    {7 -3 8 16 32 24 0.950 DRC 0}
+    {7 -4 8 16 32 24 0.950 DRC 0}
+    {7 -5 8 16 32 32 0.950 DRC 0}
+    {7 -6 8 16 32 32 0.950 DRC 0}
+    {7 -3 8 8 32 32 0.950 ALL 0}
+    {7 0 8 32 32 32 0.950 DRC 0}
+    {7 -1 8 32 32 32 0.950 DRC 0}
+    {7 -2 8 32 32 80 0.950 DRC 0}
+    {7 -3 8 32 32 80 0.950 DRC 0}
+    {7 -4 8 32 32 80 0.950 DRC 0}
+    {7 -5 8 8 32 80 0.950 NEARDRC 0}
+    {7 -6 8 32 32 80 0.950 DRC 0}
+    {5 -2 8 8 32 80 0.950 ALL 0}
+    {7 0 8 64 64 80 0.950 DRC 0}
+    {7 -1 8 64 64 80 0.950 DRC 0}
+    {7 -2 8 64 64 80 0.950 DRC 0}
+    {7 -3 8 64 64 80 0.950 DRC 0}
+    {7 -4 8 8 32 400 0.950 NEARDRC 0}
+    {7 -5 8 64 64 400 0.950 DRC 0}
+    {7 -6 8 64 64 400 0.950 DRC 0}
+    {3 -1 8 8 32 400 0.950 ALL 0}
+  }
+}
+
+# Routes on from a database whose nets have the wires of the router's
+# passes up to first_pass - 1, pass by pass, in the router's single-step
+# mode, until the violations are gone, the schedule ends, or the next pass
+# would likely end after budget_hours (judged by the last pass's time).
+# The router's own loop would run its first three passes incremental on a
+# wired block, and an incremental pass routes only the nets without wires:
+# it repairs no marker. This session's first pass is incremental all the
+# same, since the router needs it to find the markers, on the boxes of the
+# router's own first pass (offset 0: the router takes no other there);
+# after it, the schedule goes on from first_pass as in a route from the
+# guides. A pass that raises an error (DRT-1231) keeps the work of the
+# batches of workers before it: the route is ended and written all the
+# same, and the error is raised after.
+# Returns the number of the last pass that ended.
+proc route_on {report first_pass budget_hours} {
+  set schedule [drt_schedule]
+  if {$first_pass < 1 || $first_pass >= [llength $schedule]} {
+    error "route_on: no pass $first_pass in the schedule"
+  }
+  set modes {DRC 0 ALL 1 NEARDRC 2 INCR 3}
+  set start [clock seconds]
+  detailed_route -single_step_dr -output_drc $report -verbose 1
+  puts "route_on: the session's incremental pass"
+  set failed [catch {drt::step_dr 7 0 3 8 0 8 0.950 [dict get $modes INCR] 1} message]
+  set markers [drt::detailed_route_num_drvs]
+  set last [expr {[clock seconds] - $start}]
+  puts "route_on: incremental pass: $markers violations, [format %.1f [expr {$last / 60.0}]] min"
+  set pass [expr {$first_pass - 1}]
+  while {!$failed && $markers > 0 && $pass + 1 < [llength $schedule]} {
+    set elapsed [expr {[clock seconds] - $start}]
+    if {$elapsed + $last > $budget_hours * 3600} {
+      puts "route_on: pass [expr {$pass + 1}] would likely end after the budget of $budget_hours h; stopping"
+      break
+    }
+    lassign [lindex $schedule [expr {$pass + 1}]] size offset maze drc marker fixed decay mode guide
+    set begin [clock seconds]
+    set failed [catch {drt::step_dr $size $offset $maze $drc $marker $fixed $decay [dict get $modes $mode] $guide} message]
+    set markers [drt::detailed_route_num_drvs]
+    set last [expr {[clock seconds] - $begin}]
+    if {!$failed} {
+      incr pass
+    }
+    puts "route_on: pass [expr {$pass + ($failed ? 1 : 0)}] ($mode, offset $offset): $markers violations, [format %.1f [expr {$last / 60.0}]] min[expr {$failed ? ", stopped by an error" : ""}]"
+  }
+  drt::step_end
+  if {$failed} {
+    set ::route_on_error $message
+  }
+  return $pass
+}
+
 # Markers in a detailed router's violation report
 proc route_markers {report} {
   if {![file exists $report]} {

@@ -302,3 +302,17 @@ file.
      - not measured
      - 74,242 after the whole-block route's first pass (1 h 56 min), which
        was then stopped; going on from that pass stopped on DRT-1231
+   * - 23 (23_eco_continue)
+     - d954115 (make eco-continue on 466e311, then on the single-step
+       continuation of the next commit)
+     - 24
+     - the ECO's route, gone on from run 22's first pass: one incremental
+       pass over the whole block with 7,837 nets unwired, no DRT-1231
+       (2 h 50 min on 8 threads); route not finished
+     - 118,820
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 68,227 after the continuation's first pass

@@ -29,8 +29,9 @@ coverage, mutants) are of the current RTL, from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 981d942, and the bench's 16 of
 16 from commit 2c668e5. Layout figures of runs 20 to 22 are of the current
 RTL (commit d954115): run 20 placed it and built its tree, run 21 took it
-through global routing and one detailed-routing pass, and run 22 through
-the timing ECO's repair and the first pass of its whole-block route. Every
+through global routing and one detailed-routing pass, run 22 through
+the timing ECO's repair and the first pass of its whole-block route, and
+run 23 went on from that pass. Every
 figure of an earlier run is of older RTL (runs 14 to 19: commit aa9db87;
 the section below says which RTL each earlier run used) and does not stand
 for the current RTL. The sign-off figures of run 18 come from `signoff run
@@ -66,7 +67,7 @@ port-register skew, and misses setup, hold and slew, which
 | clock-pin slew at TT | at most 60 ps | 42.0 ps, none of 18,738 register clock pins over | signoff `clocks`, run 18 |
 | registers on port paths near the mean arrival | 5% of the period (57.1 ps) | 39.9 ps at SS, 48.9 at TT, 56.6 at FF (0.5 ps inside), at the head of scan chain 0, a counter flop (run 17 without the clock balance: 58.6, 60.4, 62.3 ps) | same |
 | global routing overflow | none | 0 after the first global route, with M2 and M3 held back by half (M2 64%, M3 77%, M4 53%, M5 63%, M6 38%, M7 41% of the adjusted capacity; 2,073,596 um); after the repairs' incremental routes, 7 vertical edges one track over the adjusted capacity, as in run 15 | run 21 |
-| detailed routing | clean | current RTL: not yet; the timing ECO's whole-block route of run 22 was stopped after its first pass (1 h 56 min on 12 threads, 74,242 violations, 45.5 GB peak). RTL aa9db87: 0 violations after the tenth pass of the first route (4 h 08 min, 44.3 GB peak, run 16) and after the sixteenth of the ECO's route (5 h 24 min, run 19) | runs 16, 19 and 22 |
+| detailed routing | clean | current RTL: not yet; the timing ECO's whole-block route of run 22 was stopped after its first pass (1 h 56 min on 12 threads, 74,242 violations, 45.5 GB peak); run 23's continuation ran one incremental pass over the block (68,227 violations after it). RTL aa9db87: 0 violations after the tenth pass of the first route (4 h 08 min, 44.3 GB peak, run 16) and after the sixteenth of the ECO's route (5 h 24 min, run 19) | runs 16, 19, 22 and 23 |
 | setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -102.3 ps (TNS -9.54 ns) at SS, +252.0 ps at FF; hold -30.4 ps at SS, -36.8 ps at FF | run 16, stage report |
 | timing ECO, repair before its detailed route | setup margin 40 ps at SS, hold met | setup +40.7 ps, hold +8.0 ps (the stage's own figures: extracted values, placement estimates for the changed nets), from -134.9 and -22.6 ps on the one-pass route; 2,920 threshold swaps that keep their wires, 98 cells resized, 34 moved, 866 new (630 of them hold buffers); 1,271 nets left without wires | run 22, `flow/eco.tcl` |
 | routing rules, shorts, opens | none | pass: no rule violation, short or open; no signal above M7 | signoff `routing`, run 18 |
@@ -142,18 +143,27 @@ Open:
   (runs/22_eco_route.rst). On this machine that pass took 1 h 56 min
   (74,242 violations), about twice run 19's 52 minutes, so the whole route
   (16 passes in run 19) would take about ten hours, more than one working
-  session. The router now writes its database after each pass
+  session. The router writes its database after each pass
   (`build/register_cache/eco_passes`), and `make eco-continue` routes on
-  from the last one with every wire kept; but on run 22's first pass that
-  continuation stopped on DRT-1231 in its first, incremental pass, at the
-  same three flop pins (an SI pin in `u_miss_replay`, D pins in
-  `u_write_overflow` and bank 4) as an incremental route of the ECO's
-  changes alone,
-  so a route cannot yet be split over sessions. The ECO's route to its
+  from the last one (runs/23_eco_continue.rst). Going on from run 22's
+  first pass first stopped on DRT-1231 at three flop pins, where a wire
+  of the pass before ends on a pin beyond the edge of a worker box that
+  holds none of its access points; the continuation now unwires the nets
+  whose wires touch a pin so (`flow/pin_crossings.py`, 7,837 nets) and
+  passed that point: its first pass, incremental over the whole block,
+  took 2 h 50 min on 8 threads (68,227 violations after it). On a wired
+  block the router's own first three passes are incremental and repair no
+  marker, so a continuation now runs the router pass by pass: one
+  incremental pass to find the markers, then the router's schedule from
+  the pass after the one it went on from, ending before a pass that would
+  end after `ECO_ROUTE_HOURS` and writing its last pass for the next
+  session. Each session thus pays about three hours before its first
+  pass of repair, and the route needs about three more sessions on this
+  machine. The ECO's route to its
   end, the finishing stage with its timing trim, sign-off, the views and
   the kit update have not run on the current RTL, so every routed, ECO and
-  sign-off figure in the table is of older RTL unless it names run 21 or
-  22.
+  sign-off figure in the table is of older RTL unless it names run 21,
+  22 or 23.
 * The finishing stage's timing trim (`flow/trim.tcl`, threshold swaps that
   keep every wire) has run only on run 21's one-pass route, in a scratch
   build folder with the finishing stage of commit 0c06aaa: setup from
@@ -291,7 +301,7 @@ Other targets:
 | `make grt` | global routing on M2 to M7 with electrical and setup repair (hold is left to the timing ECO), antennas, congestion map |
 | `make route` | detailed routing and the routed timing report |
 | `make eco` | timing ECO on the routed database with extracted parasitics and incremental global routing (`eco_grt.odb`), then, in a stage of its own, detailed routing of the whole block again from the guides (`eco.odb`), with the router's database after each pass in `eco_passes` |
-| `make eco-continue` | the ECO's detailed route on from its last written pass (or `ECO_CONTINUE_FROM`) with every wire kept, into `eco.odb`, and the stage report |
+| `make eco-continue` | the ECO's detailed route on from its last written pass (or `ECO_CONTINUE_FROM`, named `drt_iterN.odb`), pass by pass until it is clean or the next pass would end after `ECO_ROUTE_HOURS` (5 by default), into `eco.odb` and a new `drt_iterN.odb` in `eco_passes`, and the stage report; the nets whose wires touch a pin in a worker box without its access point are routed again (`flow/pin_crossings.py`) |
 | `make finish` | clock balance (the late branches of the register tree in SLVT), timing trim by threshold swaps that keep every wire, filler, supply and row checks, final database, DEF and netlist |
 | `make gds` | GDS of the final database, checked against the DEF |
 | `make signoff` | all of the above, `signoff run` in full, and the own checks, for the closed database and for its ECO |
@@ -350,6 +360,7 @@ Stage times of the current RTL's runs, from the stage logs and stamps:
 | detailed routing, first pass | 1 h 42 min (with the CI run beside it), 44.2 GB | 12 | 21 |
 | timing ECO repair and incremental global routing | 14 min | 12 | 22 |
 | timing ECO's whole-block route, first pass | 1 h 56 min, 45.5 GB | 12 | 22 |
+| its continuation, incremental pass over the block with 7,837 nets unwired | 2 h 50 min, 44.5 GB | 8 | 23 |
 
 A whole `signoff run` took 66 minutes on 8 cores (run 18). The detailed
 router's passes after the first took, in run 19 (older RTL, a faster
