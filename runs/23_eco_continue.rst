@@ -128,7 +128,27 @@ boundary pins of the boxes from their first routing cell, and takes no
 negative offset. The incremental pass now uses the boxes of the router's
 own first pass (offset 0), as the continuation that got through did.
 
-RESULT_PLACEHOLDER
+Its second run, with the scripts of commit 6b9af62 from the same database
+on 12 threads:
+
+::
+
+   pin_crossings: worker boxes at offset 0; 130050 wired nets, 10024 pins touched by a wire in a worker box without their preferred access point, 7837 nets to unwire; 0 pins without a stored access point
+   unwire_listed: 7837 nets unwired from build/register_cache/reports/eco_crossings.txt
+   route_on: the session's incremental pass
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:11:49, memory = 22305.32 (MB).
+
+No DRT-1231 came in the 27 minutes it ran (the first continuation's
+stops came as the pass began), and 10% of the pass took 11 min 49 s
+against 15 min 56 s on 8 threads. It was stopped by hand at that point,
+since the pass would not have ended before the working session did, and
+the single-step mode writes nothing before its end. No repair pass of the
+schedule has run yet, so ``route_on``'s passes after the incremental one,
+its time budget and its writing of ``drt_iterN.odb`` have not been seen to
+work; the next continuation, from ``eco_passes/1/drt_iter0.odb``, goes on
+with pass 1.
 
 What it costs
 =============
