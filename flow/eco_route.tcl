@@ -91,7 +91,7 @@ if {$continue} {
 }
 set markers [route_markers $report]
 write_db $::env(ECO_ROUTE_OUT)
-if {$markers > 0} {
+if {$markers > 0 || [info exists ::route_on_error]} {
   if {$continue} {
     file mkdir $::env(ROUTE_SNAPSHOT_DIR)
     write_db $::env(ROUTE_SNAPSHOT_DIR)/drt_iter$pass.odb
