@@ -284,10 +284,10 @@ depth search (`make overflow-bound`), the flow through global placement
 and the early sign-off on the placed database (`make ci-early`). The
 sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
-checkout with an empty HOME it passed 8 of 8 steps in 29.4 minutes (1,765 s)
-on commit 799b9dc, at lowered priority with a timing-trim trial on two
-threads beside it; the commits after it change only documents. The
-placement lane is the long pole (1,546 s there).
+checkout with an empty HOME it passed 8 of 8 steps in 26.6 minutes (1,596 s)
+on commit 4552e5f, at lowered priority on an otherwise idle machine; the
+commits after it change only documents and the ECO route's continuation,
+which CI does not run. The placement lane is the long pole (1,360 s there).
 
 Other targets:
 
