@@ -6,12 +6,14 @@ SDC         ?= constraints/flow.sdc
 SDC_FILES   := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 BUILD       ?= build/$(DESIGN)
 NUM_CORES   ?= 8
-# Global routing, detailed routing and the timing ECO run on 12 threads,
+# Global routing, detailed routing and the timing ECO run on 14 threads,
 # whatever NUM_CORES says: the repair and the routers repeat exactly only at
 # one thread count, and the detailed router's first pass, which visits the
 # whole core even in an ECO, covered a fifth of it in 33 minutes on 4
-# threads (runs/12_routed.rst).
-ROUTE_CORES := 12
+# threads (runs/12_routed.rst). The router's peak memory comes from its
+# batches of workers, not its threads: 44.5 GB on 8 threads (run 23) as on
+# 12 (runs 16 and 22), so one core of the 15 is left for the rest.
+ROUTE_CORES := 14
 # The stages that run the detailed router load jemalloc (Debian package
 # libjemalloc2). Under the C library's allocator the router's resident size
 # did not fall between its batches of workers: 32.0 GB at 30% of run 14's
@@ -30,16 +32,20 @@ DROUTE_END_ITER ?= 64
 # wiring that the ECO's repair is judged on, and a route stopped after its
 # first passes, with every net wired, can serve.
 ROUTE_END_ITER := $(or $(ROUTE_END_ITER),$(DROUTE_END_ITER))
-# 0 passes the routed database through the ECO stage unrepaired, for a run
-# whose routing is left unfinished, where the ECO's own routing would take
-# as long again.
-ECO_REPAIR ?= 1
+# 1 runs the timing ECO's repair on the routed database, whose detailed
+# route then takes the whole block again from the guides (flow/eco_route.tcl)
+# and costs a second whole route: the ECO of run 19 ended at -324.3 ps of
+# setup, since that route laid new metal on nets that the repair had not
+# judged. By default (0) the routed database passes through the ECO stage
+# unrepaired: the repairs before routing keep margins for what routing
+# takes, and the finishing stage's threshold swaps keep every wire.
+ECO_REPAIR ?= 0
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route eco finish gds signoff signoff-checks signoff-checks-fault \
-	picture picture-final eco-continue check-floorplan check-floorplan-fault ci-function ci-early clean FORCE
+	picture picture-final route-continue eco-continue check-floorplan check-floorplan-fault ci-function ci-early clean FORCE
 
 all: place check-floorplan picture
 
@@ -133,7 +139,7 @@ grt: $(BUILD)/grt.odb
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/cts.odb $(SDC_FILES) $(GRT_SCRIPTS) -- "$(TOOL_VERSIONS)"
 
-$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco_grt.odb $(BUILD)/eco.odb eco-continue: private override NUM_CORES := $(ROUTE_CORES)
+$(BUILD)/grt.odb $(BUILD)/routed.odb $(BUILD)/eco_grt.odb $(BUILD)/eco.odb route-continue eco-continue: private override NUM_CORES := $(ROUTE_CORES)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -150,9 +156,40 @@ $(BUILD)/route.stamp $(BUILD)/routed.odb: override DROUTE_END_ITER = $(ROUTE_END
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/grt.odb $(ROUTE_SCRIPTS) -- "DROUTE_END_ITER=$(DROUTE_END_ITER)" "$(JEMALLOC)" "$(TOOL_VERSIONS)"
 
+# The router writes its database after each pass in ROUTE_PASSES/0, and
+# `make route-continue` routes on from the newest of them (or from
+# ROUTE_CONTINUE_FROM), pass by pass, into routed.odb and a new
+# drt_iterN.odb in a folder of its own, stopping before a pass that would
+# likely end after ROUTE_HOURS (flow/eco_route.tcl, ECO_ROUTE_CONTINUE).
+# A continued route that ends with markers left writes routed.odb all the
+# same; the stage report then says how many.
+ROUTE_PASSES = $(abspath $(BUILD)/route_passes)
+ROUTE_HOURS ?= 5
+
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	env $(ROUTER_ALLOCATOR) $(OPENROAD) -log $(BUILD)/logs/droute.log flow/droute.tcl
+	rm -rf $(ROUTE_PASSES)
+	env $(ROUTER_ALLOCATOR) ROUTE_SNAPSHOT_DIR=$(ROUTE_PASSES)/0 $(OPENROAD) -log $(BUILD)/logs/droute.log flow/droute.tcl
+	STAGE=routed $(OPENROAD) -log $(BUILD)/logs/routed_report.log flow/stage_report.tcl
+
+ROUTE_CONTINUE_FROM ?= $(lastword $(shell ls -tr $(ROUTE_PASSES)/*/drt_iter*.odb 2>/dev/null))
+ROUTE_CONTINUE_PASS = $(shell echo $(notdir $(ROUTE_CONTINUE_FROM)) | sed -n 's/^drt_iter\([0-9]*\)\.odb$$/\1/p')
+# The pass of the router's schedule that the continuation goes on with, by
+# default the one after its database's. Pass 2 (rip-up of every net at
+# offset -5) took 16,408 violations only to 15,083 in 65 minutes of run 16,
+# and pass 3 (rip-up of the nets at violations) took those to 1,010 in 37
+# (run 12: 15,331, 13,983, 564), so a continuation from pass 1 may go on
+# with ROUTE_FIRST_PASS=3.
+ROUTE_FIRST_PASS ?= $(shell expr $(ROUTE_CONTINUE_PASS) + 1)
+route-continue:
+	@test -n "$(ROUTE_CONTINUE_FROM)" || { echo "route-continue: no pass of the route to go on from"; exit 1; }
+	@test -n "$(ROUTE_CONTINUE_PASS)" || { echo "route-continue: $(ROUTE_CONTINUE_FROM) is not named drt_iterN.odb"; exit 1; }
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	cp $(ROUTE_CONTINUE_FROM) $(BUILD)/route_resume.odb
+	env $(ROUTER_ALLOCATOR) ECO_ROUTE_IN=$(BUILD)/route_resume.odb ECO_ROUTE_OUT=$(BUILD)/routed.odb ECO_ROUTE_REPORT=droute \
+	  ECO_ROUTE_CONTINUE=1 ECO_ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ECO_ROUTE_HOURS=$(ROUTE_HOURS) \
+	  ROUTE_SNAPSHOT_DIR=$(ROUTE_PASSES)/$(words $(wildcard $(ROUTE_PASSES)/*)) \
+	  $(OPENROAD) -log $(BUILD)/logs/route_continue.log flow/eco_route.tcl
 	STAGE=routed $(OPENROAD) -log $(BUILD)/logs/routed_report.log flow/stage_report.tcl
 
 # Timing ECO on the routed database: the repair and its incremental global

@@ -182,8 +182,17 @@ report_worst_slack -max > $build/reports/cts_slack_before_repair.rpt
 report_worst_slack -min >> $build/reports/cts_slack_before_repair.rpt
 
 # Setup and hold repair at SS and FF
+# The setup margin stands for what routing takes from these placement
+# estimates, since the block is routed once and only threshold swaps that
+# keep every wire follow (flow/trim.tcl): with a margin of 5 ps here, setup
+# lost 52 ps on run 16's worst path from global routing to the extracted
+# route. Hold keeps its margin of 8 ps. At 30 ps, 17,649 endpoints were
+# under it, and the repair had added 16,623 buffers (5.5% of the area) for
+# a hold TNS of -7.85 ns against -8.28 ns at 6,836 buffers, when it was
+# stopped (run 24); what routing takes from hold (-17.2 ps at SS and -19.0
+# ps at FF at global routing in run 21) is left to the trim's swaps.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose

@@ -107,14 +107,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# The margin stands for what detailed routing takes from global routing's
+# estimate: 52 ps on run 16's worst path, whose total grew from 0.14 to
+# 9.54 ns. The block is routed once; only threshold swaps follow.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 # No hold repair here. On global-route estimates it stalled on scan hops
 # between clock-gate groups (runs 13 and 14), adding a buffer a pass with no
 # gain; capped at 0.25% of the cells (run 14) its 331 buffers landed on bank
 # 1's fill-register inputs, behind drivers with up to 488 ps of slew, and
-# setup fell from +5.3 to -270.7 ps. Hold is repaired by the timing ECO on
-# the routed database with extracted parasitics, which mended run 12's hold
-# with 74 buffers (flow/eco.tcl).
+# setup fell from +5.3 to -270.7 ps. Hold is repaired after the tree with a
+# margin for what routing takes, and what routing leaves under it is met by
+# the finishing stage's threshold swaps (flow/trim.tcl).
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt

@@ -299,9 +299,10 @@ Other targets:
 | `make place` | global placement, scan stitching, setup repair, placed timing report |
 | `make cts` | clock trees, chains in leaf order, setup and hold repair at SS and FF |
 | `make grt` | global routing on M2 to M7 with electrical and setup repair (hold is left to the timing ECO), antennas, congestion map |
-| `make route` | detailed routing and the routed timing report |
-| `make eco` | timing ECO on the routed database with extracted parasitics and incremental global routing (`eco_grt.odb`), then, in a stage of its own, detailed routing of the whole block again from the guides (`eco.odb`), with the router's database after each pass in `eco_passes` |
-| `make eco-continue` | the ECO's detailed route on from its last written pass (or `ECO_CONTINUE_FROM`, named `drt_iterN.odb`), pass by pass until it is clean or the next pass would end after `ECO_ROUTE_HOURS` (5 by default), into `eco.odb` and a new `drt_iterN.odb` in `eco_passes`, and the stage report; the nets whose wires touch a pin in a worker box without its access point are routed again (`flow/pin_crossings.py`) |
+| `make route` | detailed routing and the routed timing report, with the router's database after each pass in `route_passes` |
+| `make route-continue` | the detailed route on from its last written pass (or `ROUTE_CONTINUE_FROM`, named `drt_iterN.odb`), pass by pass until it is clean or the next pass would end after `ROUTE_HOURS` (5 by default), from the schedule's pass `ROUTE_FIRST_PASS` (by default the one after), into `routed.odb` and a new `drt_iterN.odb` in `route_passes`, and the routed timing report; the nets whose wires touch a pin in a worker box without its access point are routed again (`flow/pin_crossings.py`) |
+| `make eco` | the routed database and its extracted parasitics as the finishing stage's input (`eco.odb`, `eco.spef`); with `ECO_REPAIR=1`, timing ECO on it with extracted parasitics and incremental global routing (`eco_grt.odb`), then, in a stage of its own, detailed routing of the whole block again from the guides, with the router's database after each pass in `eco_passes` |
+| `make eco-continue` | with `ECO_REPAIR=1`, the ECO's detailed route on from its last written pass (or `ECO_CONTINUE_FROM`), as `make route-continue` does, for at most `ECO_ROUTE_HOURS`, into `eco.odb` |
 | `make finish` | clock balance (the late branches of the register tree in SLVT), timing trim by threshold swaps that keep every wire, filler, supply and row checks, final database, DEF and netlist |
 | `make gds` | GDS of the final database, checked against the DEF |
 | `make signoff` | all of the above, `signoff run` in full, and the own checks, for the closed database and for its ECO |
@@ -321,32 +322,43 @@ Other targets:
 Each stage saves its database in `build/register_cache` and is run again
 only when the content of its inputs or of its settings changes. Global
 routing, detailed routing, the timing ECO and the kit update's ECO run on
-12 threads whatever `NUM_CORES` says (`ROUTE_CORES` in the make file), the
+14 threads whatever `NUM_CORES` says (`ROUTE_CORES` in the make file), the
 other stages on `NUM_CORES` (8 by default), since the repairs and the
 routers repeat exactly only at one thread count. The detailed router runs
-under jemalloc and its batches of workers still peak at about 44 GB, so the
-routing stages need the machine alone (runs/15_density_cap.rst).
+under jemalloc and its batches of workers still peak at about 44 GB, on 8
+threads as on 12, so the routing stages need the machine alone
+(runs/15_density_cap.rst, runs/23_eco_continue.rst).
 
-The timing ECO ends its first session with the global routes of the
-changed nets and routes in detail in a second one (`flow/eco_route.tcl`),
-since under jemalloc the global router stopped with signal 11 as it
-started incremental on a routed database. That second session takes the
-wires off every signal net and routes the whole block again from the
-guides, since an incremental route on the routed block stopped on DRT-1231
-at pins of nets that the ECO had not touched (`flow/route_changed.tcl`). It
-therefore costs a whole detailed route, and lays new metal on nets that the
-repair did not touch; the finishing stage's timing trim (`flow/trim.tcl`)
-then swaps thresholds on the paths that the new metal left under their
-margins, which keeps every wire.
+The block is routed once. The repairs before routing keep margins for what
+routing takes from their estimates (setup 40 ps and hold 30 ps after the
+tree, setup 30 ps at global routing), and after the route only the
+finishing stage's timing trim (`flow/trim.tcl`) changes cells, by threshold
+swaps that keep every wire. The detailed route takes longer than a working
+session on the build machine, so the router writes its database after each
+pass (`build/register_cache/route_passes`) and `make route-continue` routes
+on from the last one, pass by pass, for at most `ROUTE_HOURS` (5 by
+default). Each continuation first runs one pass over the whole block that
+routes only the nets without wires and finds the violations, and costs about
+as much as the route's first pass.
 
-Three settings serve a run whose routing is left unfinished:
-`DROUTE_END_ITER` (the last detailed-routing iteration, 64 by default),
+The timing ECO on the routed database (`ECO_REPAIR=1`; 0 by default, which
+passes the routed database through the ECO stage unrepaired) ends its first
+session with the global routes of the changed nets and routes in detail in
+a second one (`flow/eco_route.tcl`), since under jemalloc the global router
+stopped with signal 11 as it started incremental on a routed database. That
+second session takes the wires off every signal net and routes the whole
+block again from the guides, since an incremental route on the routed
+block stopped on DRT-1231 at pins of nets that the ECO had not touched
+(`flow/route_changed.tcl`). It therefore costs a second whole route, and
+lays new metal on nets that the repair did not judge: the ECO of the older
+RTL ended at -324.3 ps of setup that way (run 19). `make eco-continue` goes
+on with that route as `make route-continue` does with the first.
+
+Two settings serve a run whose routing is left unfinished:
+`DROUTE_END_ITER` (the last detailed-routing iteration, 64 by default) and
 `ROUTE_END_ITER` (the same for the first detailed route alone, by default
-`DROUTE_END_ITER`; the timing ECO routes the whole block again, so the
-first route needs to give only the wiring that its repair is judged on) and
-`ECO_REPAIR=0` (the ECO stage passes the routed database on unrepaired).
-Every later make of that build must give the same settings, or the stages
-from routing on run again.
+`DROUTE_END_ITER`). Every later make of that build must give the same
+settings, or the stages from routing on run again.
 
 Stage times of the current RTL's runs, from the stage logs and stamps:
 
