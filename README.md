@@ -298,7 +298,7 @@ Other targets:
 | `make floorplan` | outline, banks, pins, taps, power grid and scan flops |
 | `make place` | global placement, scan stitching, setup repair, placed timing report |
 | `make cts` | clock trees, chains in leaf order, setup and hold repair at SS and FF |
-| `make grt` | global routing on M2 to M7 with electrical and setup repair (hold is left to the timing ECO), antennas, congestion map |
+| `make grt` | global routing on M2 to M7 with electrical and setup repair (no hold repair: hold is repaired after the tree, and the finishing stage's threshold swaps meet what routing takes), antennas, congestion map |
 | `make route` | detailed routing and the routed timing report, with the router's database after each pass in `route_passes` |
 | `make route-continue` | the detailed route on from its last written pass (or `ROUTE_CONTINUE_FROM`, named `drt_iterN.odb`), pass by pass until it is clean or the next pass would end after `ROUTE_HOURS` (5 by default), from the schedule's pass `ROUTE_FIRST_PASS` (by default the one after), into `routed.odb` and a new `drt_iterN.odb` in `route_passes`, and the routed timing report; the nets whose wires touch a pin in a worker box without its access point are routed again (`flow/pin_crossings.py`) |
 | `make eco` | the routed database and its extracted parasitics as the finishing stage's input (`eco.odb`, `eco.spef`); with `ECO_REPAIR=1`, timing ECO on it with extracted parasitics and incremental global routing (`eco_grt.odb`), then, in a stage of its own, detailed routing of the whole block again from the guides, with the router's database after each pass in `eco_passes` |
@@ -330,7 +330,7 @@ threads as on 12, so the routing stages need the machine alone
 (runs/15_density_cap.rst, runs/23_eco_continue.rst).
 
 The block is routed once. The repairs before routing keep margins for what
-routing takes from their estimates (setup 40 ps and hold 30 ps after the
+routing takes from their estimates (setup 40 ps and hold 8 ps after the
 tree, setup 30 ps at global routing), and after the route only the
 finishing stage's timing trim (`flow/trim.tcl`) changes cells, by threshold
 swaps that keep every wire. The detailed route takes longer than a working
