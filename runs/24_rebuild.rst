@@ -69,3 +69,7 @@ tree (placement parasitics):
 
 The setup margin cost 45 cells and 8 um2. The stage took 36 minutes, of
 which the setup repair 18.
+
+Global routing (``make grt``) started after the tree, and its result was
+not read before the build folder was lost; run 25 lays the block out again
+with the same flow.

@@ -316,3 +316,29 @@ file.
      - not measured
      - not measured
      - 68,227 after the continuation's first pass
+   * - 24 (24_rebuild)
+     - d954115 (make grt of commit 885700e on a new build folder)
+     - 24
+     - the tree with setup margin 40 ps and hold margin 8 ps; global
+       routing ran and its result was not read before the build folder
+       was lost
+     - 118,820
+     - 18,853 placed, 20,304 after the tree
+     - +40.3 (after the tree)
+     - 0.00
+     - +1.4 ps (SS, after the tree)
+     - not read
+     - not run
+   * - 25 (25_rebuild)
+     - d954115 (make grt and make route of commit 885700e on a new build
+       folder)
+     - 24
+     - the one route, clean after its eighth pass (3 h 42 min on 14
+       threads)
+     - 118,820
+     - 18,853 placed, 20,304 after the tree, 20,442 routed
+     - -88.7 (routed, extracted)
+     - -3.34
+     - -24.8 ps (SS, routed, extracted)
+     - 0 (first global route); 8 edges one track over after the repairs
+     - 0 (router)

@@ -27,11 +27,11 @@ Nothing is signed off. Each figure names the run that made it; runs are
 listed in [runs/runs.rst](runs/runs.rst). The function figures (bench,
 coverage, mutants) are of the current RTL, from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 981d942, and the bench's 16 of
-16 from commit 2c668e5. Layout figures of runs 20 to 22 are of the current
-RTL (commit d954115): run 20 placed it and built its tree, run 21 took it
-through global routing and one detailed-routing pass, run 22 through
-the timing ECO's repair and the first pass of its whole-block route, and
-run 23 went on from that pass. Every
+16 from commit 2c668e5. The layout figures of the current RTL (commit
+d954115) are run 25's: it laid the block out from synthesis with the flow
+of commit 885700e, which routes it once, and routed it clean in one route; the finishing stage, sign-off and the views
+have not run on it. Runs 20 to 24
+were of the same RTL, and their build folders are gone. Every
 figure of an earlier run is of older RTL (runs 14 to 19: commit aa9db87;
 the section below says which RTL each earlier run used) and does not stand
 for the current RTL. The sign-off figures of run 18 come from `signoff run
@@ -54,22 +54,22 @@ port-register skew, and misses setup, hold and slew, which
 | mutants (all, control) | 85%, 70% | 28 of 30 (93.3%), 20 of 20 | signoff `mutants`, commit 981d942 |
 | largest overflow queue under the stall contract, one bank, every split of the writebacks | at most `OVERFLOW_DEPTH` (14) | 13 at STALL_LEVEL 1, 14 at 2 (round-robin drain: 24 and 25) | `make overflow-bound` |
 | netlist equal to the RTL and to synthesis; gate-level bench | proved or passed | pass | signoff `equiv`, `rtl`, `gatesim` |
-| size | about 50,000 instances planned; corrected to about 115,000 synthesized cells at 24 entries, at most 230,000 | 119,165 synthesized (118,820 placed, 128,883 after the tree) | run 20 |
-| start utilization | 48% | 49.2%, missed (48.4% at the outline's freeze; listed in `signoff/pending`) | run 20, floorplan report |
+| size | about 50,000 instances planned; corrected to about 115,000 synthesized cells at 24 entries, at most 230,000 | 119,165 synthesized (118,820 placed, 128,928 after the tree, 129,512 after global routing) | run 25, stage reports |
+| start utilization | 48% | 49.2%, missed (48.4% at the outline's freeze; listed in `signoff/pending`) | run 25, floorplan report |
 | outline | 1.4:1, long edges west and east | core 166.320 x 233.010 um, die 170.640 x 237.330 um | run 7 |
-| utilization, routed | at most 70% | 56.89% (127,878 cells, 20,044 um2) | run 16, stage report |
-| SLVT cells | at most 28% | 12.8% | same |
-| setup at SS, func, placed | WNS no worse than -57 ps | -4.4 ps (TNS -26.8 ps) | run 20 |
-| setup at SS after the tree, after global routing | met at sign-off | +4.7 ps after the tree, hold met at SS and FF (run 20); -25.2 ps at one endpoint after global routing and its setup repair, with no hold repair there (hold -17.2 ps at SS, -19.0 ps at FF, left to the timing ECO) | runs 20 and 21, stage reports |
+| utilization, routed | at most 70% | 57.91% (129,512 cells, 20,442 um2) | run 25, stage report |
+| SLVT cells | at most 28% | 13.4% | same |
+| setup at SS, func, placed | WNS no worse than -57 ps | -4.4 ps (TNS -26.8 ps) | run 25 |
+| setup at SS after the tree, after global routing | met at sign-off | +40.3 ps after the tree's repair (margin 40 ps), hold +1.4 ps at SS and +1.6 ps at FF (margin 8 ps); +13.7 ps after global routing and its setup repair (margin 30 ps; one endpoint under the margin), with no hold repair there (hold -22.2 ps at SS, -24.2 ps at FF, left to the finishing stage's swaps) | run 25, stage reports |
 | setup, every mode and corner, extracted | no negative slack | -102.3 ps at SS (func and shift), 434 of 38,596 endpoints, -9.26 ns, on the route without the timing ECO | signoff `slack`, run 18 |
 | hold, every mode and corner, extracted | no negative slack | -33.6 ps at FF (30 endpoints), -25.6 ps at TT, -24.7 ps at SS, on scan inputs | same |
 | clk insertion, skew at SS, extracted | at most 500 ps, 80 ps | 466.8 ps, skew 75.4 ps over 18,664 flops (earliest 391.3 ps), with the clock balance's 37 SLVT tree buffers (run 17 without it: 487.0 ps, 95.7 ps) | run 18, the recipe of `make signoff-checks` run by hand |
 | clock-pin slew at TT | at most 60 ps | 42.0 ps, none of 18,738 register clock pins over | signoff `clocks`, run 18 |
 | registers on port paths near the mean arrival | 5% of the period (57.1 ps) | 39.9 ps at SS, 48.9 at TT, 56.6 at FF (0.5 ps inside), at the head of scan chain 0, a counter flop (run 17 without the clock balance: 58.6, 60.4, 62.3 ps) | same |
-| global routing overflow | none | 0 after the first global route, with M2 and M3 held back by half (M2 64%, M3 77%, M4 53%, M5 63%, M6 38%, M7 41% of the adjusted capacity; 2,073,596 um); after the repairs' incremental routes, 7 vertical edges one track over the adjusted capacity, as in run 15 | run 21 |
-| detailed routing | clean | current RTL: not yet; the timing ECO's whole-block route of run 22 was stopped after its first pass (1 h 56 min on 12 threads, 74,242 violations, 45.5 GB peak); run 23's continuation ran one incremental pass over the block (68,227 violations after it). RTL aa9db87: 0 violations after the tenth pass of the first route (4 h 08 min, 44.3 GB peak, run 16) and after the sixteenth of the ECO's route (5 h 24 min, run 19) | runs 16, 19, 22 and 23 |
-| setup and hold at SS and FF, routed, before the timing ECO | met at sign-off | setup -102.3 ps (TNS -9.54 ns) at SS, +252.0 ps at FF; hold -30.4 ps at SS, -36.8 ps at FF | run 16, stage report |
-| timing ECO, repair before its detailed route | setup margin 40 ps at SS, hold met | setup +40.7 ps, hold +8.0 ps (the stage's own figures: extracted values, placement estimates for the changed nets), from -134.9 and -22.6 ps on the one-pass route; 2,920 threshold swaps that keep their wires, 98 cells resized, 34 moved, 866 new (630 of them hold buffers); 1,271 nets left without wires | run 22, `flow/eco.tcl` |
+| global routing overflow | none | 0 after the first global route, with M2 and M3 held back by half (M2 64.5%, M3 76.6%, M4 52.9%, M5 63.4%, M6 37.9%, M7 40.8% of the adjusted capacity; 2,074,652 um); after the repairs' incremental routes, 8 vertical edges one track over the adjusted capacity, in the scoreboard's column among its group clock nets | run 25 |
+| detailed routing | clean | 0 violations after the eighth pass of the one route (73,130 after the first; 3 h 42 min on 14 threads, 45.3 GB peak) | run 25, router log |
+| setup and hold at SS and FF, routed, before the finishing stage | met at sign-off | setup -88.7 ps (TNS -3.34 ns) at SS, +305.3 ps at FF; hold -24.8 ps at SS, -20.8 ps at FF | run 25, stage report |
+| setup margin at SS kept for the kit update | 40 ps (specification, Timing budget, Kit-update margin) | not met: +40.3 ps after the tree's repair, +13.7 ps after global routing's, -88.7 ps routed | run 25, stage reports |
 | routing rules, shorts, opens | none | pass: no rule violation, short or open; no signal above M7 | signoff `routing`, run 18 |
 | DRC, LVS | clean | pass: no rule fails on the sampled windows; no short or open | signoff `drc`, `lvs`, run 18 |
 | slew, capacitance | Liberty's limits | slew over 320 ps at 1,903 pins at SS, worst 0.97 ns on loads of one placement buffer, a BUFx2; capacitance met | signoff `electrical`, run 18 |
@@ -132,38 +132,22 @@ skew checks, and every own check, the clk skew included (run 18). A whole
 
 Open:
 
-* The layout of the current RTL. Run 20 placed it and built its tree
-  (setup +4.7 ps at SS, hold met), run 21 took it through global routing
-  and its repairs (setup -25.2 ps at SS at one endpoint, hold -17.2 ps at SS
-  and -19.0 ps at FF; runs/21_global_route.rst) and one detailed-routing
-  pass (`ROUTE_END_ITER=0`, 72,684 violations), which serves only as the
-  wiring that the timing ECO's repair is judged on (setup -134.9 ps at SS,
-  hold -22.6 ps at SS, extracted). Run 22 ran the ECO's repair on it (table
-  above) and the first pass of its whole-block route
-  (runs/22_eco_route.rst). On this machine that pass took 1 h 56 min
-  (74,242 violations), about twice run 19's 52 minutes, so the whole route
-  (16 passes in run 19) would take about ten hours, more than one working
-  session. The router writes its database after each pass
-  (`build/register_cache/eco_passes`), and `make eco-continue` routes on
-  from the last one (runs/23_eco_continue.rst). Going on from run 22's
-  first pass first stopped on DRT-1231 at three flop pins, where a wire
-  of the pass before ends on a pin beyond the edge of a worker box that
-  holds none of its access points; the continuation now unwires the nets
-  whose wires touch a pin so (`flow/pin_crossings.py`, 7,837 nets) and
-  passed that point: its first pass, incremental over the whole block,
-  took 2 h 50 min on 8 threads (68,227 violations after it). On a wired
-  block the router's own first three passes are incremental and repair no
-  marker, so a continuation now runs the router pass by pass: one
-  incremental pass to find the markers, then the router's schedule from
-  the pass after the one it went on from, ending before a pass that would
-  end after `ECO_ROUTE_HOURS` and writing its last pass for the next
-  session. Each session thus pays about three hours before its first
-  pass of repair, and the route needs about three more sessions on this
-  machine. The ECO's route to its
-  end, the finishing stage with its timing trim, sign-off, the views and
-  the kit update have not run on the current RTL, so every routed, ECO and
-  sign-off figure in the table is of older RTL unless it names run 21,
-  22 or 23.
+* The layout of the current RTL. Run 25 routed it clean in one route (8
+  passes, 3 h 42 min). On the extracted route setup is -88.7 ps at SS (TNS
+  -3.34 ns), and hold -24.8 ps at SS and -20.8 ps at FF: routing took
+  about 100 ps from the worst path's estimate, more than the margins of 40
+  ps after the tree and 30 ps at global routing. The worst paths end at
+  scoreboard group-ready bits and group clock-gate enables, through chains
+  of OR4 cells that are already SLVT and long wires, which the finishing
+  stage's threshold swaps cannot mend; a larger cell there needs its nets
+  routed again (runs/25_rebuild.rst). The last finished layout is
+  of the RTL of commit aa9db87 (runs 16 to 19), before the last three
+  changes above, and has the three faults that they mend, so those faults
+  stay open until a signed-off layout carries the mends. What remains on
+  the current RTL: the finishing stage with its clock balance and timing
+  trim and the GDS (`make gds`), `make signoff`, the views and the kit
+  update, and a repair round with routing for the setup paths that the
+  swaps leave.
 * The finishing stage's timing trim (`flow/trim.tcl`, threshold swaps that
   keep every wire) has run only on run 21's one-pass route, in a scratch
   build folder with the finishing stage of commit 0c06aaa: setup from
@@ -178,8 +162,8 @@ Open:
 * The clock tree on run 21's one-pass route (extracted, SS, before the
   clock balance): clk registers clocked from 399.7 to 507.7 ps, against the
   limits of 500 ps of insertion and 80 ps of skew. The route still had its
-  violations, so the figure says little of the finished route; it is to be
-  read again on the ECO's route.
+  violations, so the figure says little of a finished route; it is to be
+  read again on run 25's route.
 * The start utilization is 49.2% of the frozen core against the
   specification's 48%, which the floorplan check holds within one point.
   The three mends add about 1,450 cells and the outline stays as frozen at
@@ -333,13 +317,14 @@ The block is routed once. The repairs before routing keep margins for what
 routing takes from their estimates (setup 40 ps and hold 8 ps after the
 tree, setup 30 ps at global routing), and after the route only the
 finishing stage's timing trim (`flow/trim.tcl`) changes cells, by threshold
-swaps that keep every wire. The detailed route takes longer than a working
-session on the build machine, so the router writes its database after each
+swaps that keep every wire. The detailed route took 3 h 42 min on 14
+threads (run 25), which with the stages before it fills most of a working
+session, so the router writes its database after each
 pass (`build/register_cache/route_passes`) and `make route-continue` routes
 on from the last one, pass by pass, for at most `ROUTE_HOURS` (5 by
 default). Each continuation first runs one pass over the whole block that
 routes only the nets without wires and finds the violations, and costs about
-as much as the route's first pass.
+as much as the route's first pass; `make route-continue` has not yet run.
 
 The timing ECO on the routed database (`ECO_REPAIR=1`; 0 by default, which
 passes the routed database through the ECO stage unrepaired) ends its first
@@ -352,7 +337,14 @@ block stopped on DRT-1231 at pins of nets that the ECO had not touched
 (`flow/route_changed.tcl`). It therefore costs a second whole route, and
 lays new metal on nets that the repair did not judge: the ECO of the older
 RTL ended at -324.3 ps of setup that way (run 19). `make eco-continue` goes
-on with that route as `make route-continue` does with the first.
+on with that route as `make route-continue` does with the first. The
+layout of the current RTL does not use the ECO's repair or its
+whole-block route (`flow/eco.tcl` with `ECO_REPAIR=1`,
+`flow/route_changed.tcl`), which last ran with the scripts of commit
+0c06aaa (run 22); they stay in the tree, and CI does not run them. The
+continuation (`flow/eco_route.tcl` with `ECO_ROUTE_CONTINUE`,
+`flow/pin_crossings.py`), which `make route-continue` shares, last ran
+with the scripts of commit 6b9af62 (run 23).
 
 Two settings serve a run whose routing is left unfinished:
 `DROUTE_END_ITER` (the last detailed-routing iteration, 64 by default) and
@@ -360,24 +352,22 @@ Two settings serve a run whose routing is left unfinished:
 `DROUTE_END_ITER`). Every later make of that build must give the same
 settings, or the stages from routing on run again.
 
-Stage times of the current RTL's runs, from the stage logs and stamps:
+Stage times of run 25, from the stage logs and file times (15 cores of an
+AMD EPYC, 47 GB):
 
-| stage | time | threads | run |
-|---|---|---|---|
-| synthesis | about 9 min | 8 | 20 |
-| floorplan | about 1 min | 8 | 20 |
-| placement | 51 min | 8 | 20 |
-| clock trees with their repairs, and report | 18 min | 8 | 20 |
-| global routing with its repairs, and report | 56 min | 12 | 21 |
-| detailed routing, first pass | 1 h 42 min (with the CI run beside it), 44.2 GB | 12 | 21 |
-| timing ECO repair and incremental global routing | 14 min | 12 | 22 |
-| timing ECO's whole-block route, first pass | 1 h 56 min, 45.5 GB | 12 | 22 |
-| its continuation, incremental pass over the block with 7,837 nets unwired | 2 h 50 min, 44.5 GB | 8 | 23 |
-
-A whole `signoff run` took 66 minutes on 8 cores (run 18). The detailed
-router's passes after the first took, in run 19 (older RTL, a faster
-machine), 1 h 33 min, 1 h 14 min and 44 min for the second to fourth and
-about an hour for the twelve after them.
+| stage | time | threads |
+|---|---|---|
+| synthesis | 5 min 37 s | 8 |
+| floorplan | 19 s | 8 |
+| placement | 32 min (with CI beside it) | 8 |
+| clock trees with their repairs, and report | 13 min and 1.5 min | 8 |
+| global routing with its repairs, and report | 38.5 min and 2 min | 14 |
+| detailed routing, first pass | 44 min 43 s, 44.6 GB | 14 |
+| detailed routing, passes 2 to 4 | 67 min 56 s, 56 min 06 s, 35 min 35 s, 45.3 GB | 14 |
+| detailed routing, passes 5 to 8 | 7 min 58 s, then 2 to 5 min each | 14 |
+| routed stage report with extraction | about 8 min | 14 |
+A whole `signoff run` took 66 minutes on 8 cores (run 18, on another
+machine).
 
 ## Layout of the repository
 
