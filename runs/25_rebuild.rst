@@ -136,6 +136,12 @@ unrouted net. The wire by layer is M2 205,620 um, M3 429,287 um, M4
 the first seven passes (``drt_iter0.odb`` to ``drt_iter6.odb``); the last
 pass ended clean, and the stage wrote ``routed.odb``.
 
+.. image:: 25_routed.png
+
+The routed database without the power grid (``flow/picture.tcl`` with
+``PICTURE_STAGE=routed``, 1,600 pixels, reduced to 400 pixels with
+ImageMagick's ``convert -resize 400x -colors 16``).
+
 ::
 
    [INFO DRT-0199]   Number of violations = 0.
@@ -185,3 +191,28 @@ again. The worst hold paths are a scan input into bank 5's
 ``previous_data[44]`` at SS and a path between two scoreboard
 group-ready bits (``g_group[11].group_ready[0]`` into
 ``g_group[62].group_ready[1]``) at FF; the hclk paths meet hold.
+
+Finishing stage and GDS
+=======================
+
+``make gds`` (``ECO_REPAIR=0``) passed the routed database through the ECO
+stage unrepaired (every net wired), wrote its extracted SPEF and report
+(the routed figures again), and ran the finishing stage on it, from its
+log (``build/register_cache/logs/finish.log``):
+
+* clock balance: 21 tree buffers swapped to SLVT, at a threshold of 475.6
+  ps (mean 445.6 ps + 30 ps) at SS;
+* timing trim, setup: six rounds of threshold swaps, 1,044 cells one
+  flavour faster, worst -88.7, -37.8, -34.4, -25.9, -25.3, -21.8 ps at the
+  start of each round; after it setup -20.5 ps at SS (TNS -23.1 ps);
+* timing trim, hold: 406 cells one flavour slower (400 and 6 in two rounds,
+  none in the third), hold -24.9 to -16.7 ps, with 65 paths still under the
+  5-ps margin.
+
+The GDS was written at 08:06 and checked against the DEF by
+``flow/gds.sh`` (659,487 instances of 213 cells, 2,143,831 vias). The
+finishing stage took about 9 minutes and the GDS 1.
+
+Not run on this database: ``make signoff`` (``signoff run`` and the own
+checks), the views and the kit update. Setup (-20.5 ps) and hold (-16.7
+ps) as the stage reads them will miss sign-off's ``slack`` item.

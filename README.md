@@ -29,8 +29,8 @@ coverage, mutants) are of the current RTL, from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 981d942, and the bench's 16 of
 16 from commit 2c668e5. The layout figures of the current RTL (commit
 d954115) are run 25's: it laid the block out from synthesis with the flow
-of commit 885700e, which routes it once, and routed it clean in one route; the finishing stage, sign-off and the views
-have not run on it. Runs 20 to 24
+of commit 885700e, which routes it once, and routed it clean in one route and took it through the finishing stage to
+the GDS; sign-off and the views have not run on it. Runs 20 to 24
 were of the same RTL, and their build folders are gone. Every
 figure of an earlier run is of older RTL (runs 14 to 19: commit aa9db87;
 the section below says which RTL each earlier run used) and does not stand
@@ -140,14 +140,16 @@ Open:
   scoreboard group-ready bits and group clock-gate enables, through chains
   of OR4 cells that are already SLVT and long wires, which the finishing
   stage's threshold swaps cannot mend; a larger cell there needs its nets
-  routed again (runs/25_rebuild.rst). The last finished layout is
+  routed again. The finishing stage's 21 SLVT tree buffers and 1,044
+  faster and 406 slower cells took setup to -20.5 ps at SS (TNS -23.1 ps)
+  and hold to -16.7 ps, on the stage's own extracted timing
+  (runs/25_rebuild.rst). The last finished layout is
   of the RTL of commit aa9db87 (runs 16 to 19), before the last three
   changes above, and has the three faults that they mend, so those faults
   stay open until a signed-off layout carries the mends. What remains on
-  the current RTL: the finishing stage with its clock balance and timing
-  trim and the GDS (`make gds`), `make signoff`, the views and the kit
-  update, and a repair round with routing for the setup paths that the
-  swaps leave.
+  the current RTL: `make signoff` on run 25's GDS, the views and the kit
+  update, and a repair round with routing for the setup and hold paths
+  that the swaps leave.
 * The finishing stage's timing trim (`flow/trim.tcl`, threshold swaps that
   keep every wire) has run only on run 21's one-pass route, in a scratch
   build folder with the finishing stage of commit 0c06aaa: setup from
@@ -366,6 +368,7 @@ AMD EPYC, 47 GB):
 | detailed routing, passes 2 to 4 | 67 min 56 s, 56 min 06 s, 35 min 35 s, 45.3 GB | 14 |
 | detailed routing, passes 5 to 8 | 7 min 58 s, then 2 to 5 min each | 14 |
 | routed stage report with extraction | about 8 min | 14 |
+| finishing stage (clock balance, trim, filler), GDS | about 9 min, 1 min | 8 |
 A whole `signoff run` took 66 minutes on 8 cores (run 18, on another
 machine).
 
