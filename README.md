@@ -151,16 +151,10 @@ Open:
   update, and a repair round with routing for the setup and hold paths
   that the swaps leave.
 * The finishing stage's timing trim (`flow/trim.tcl`, threshold swaps that
-  keep every wire) has run only on run 21's one-pass route, in a scratch
-  build folder with the finishing stage of commit 0c06aaa: setup from
-  -134.9 to -34.6 ps at SS (TNS -8.68 to -0.06 ns; 1,535 cells one flavour
-  faster), then hold from -22.6 to -12.3 ps (435 cells one flavour slower,
-  setup TNS to -0.06 ns). What it leaves has no cell that a swap can
-  change: setup at a scoreboard clock-gate enable (-34.6 ps) and the
-  dead-write filter's first stage (-15.1 ps), hold at scan inputs (-12.3
-  ps at most) and at bank 6's SRAM write inputs (-4.2 ps at most). A route
-  whose timing misses by more than swaps can mend needs a repair round with
-  routing.
+  keep every wire) on run 25's route leaves setup at -20.5 ps and hold at
+  -16.7 ps (65 paths under its 5-ps margin), at cells that no swap can
+  change. A route whose timing misses by more than swaps can mend needs a
+  repair round with routing.
 * The clock tree on run 21's one-pass route (extracted, SS, before the
   clock balance): clk registers clocked from 399.7 to 507.7 ps, against the
   limits of 500 ps of insertion and 80 ps of skew. The route still had its
@@ -270,10 +264,9 @@ depth search (`make overflow-bound`), the flow through global placement
 and the early sign-off on the placed database (`make ci-early`). The
 sign-off function checks and the placement run side by side on four threads
 each, and each step's log is printed whole when it ends. From a clean
-checkout with an empty HOME it passed 8 of 8 steps in 26.6 minutes (1,596 s)
-on commit 4552e5f, at lowered priority on an otherwise idle machine; the
-commits after it change only documents and the ECO route's continuation,
-which CI does not run. The placement lane is the long pole (1,360 s there).
+checkout with an empty HOME it passed 8 of 8 steps in 16.9 minutes (1,015 s)
+on commit 8f7c734, at lowered priority beside the finishing stage; the
+commits after it change only documents and run records.
 
 Other targets:
 
